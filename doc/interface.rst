@@ -250,8 +250,10 @@ Reference stream
 ----------------
 
 The reference stream carries the previous frame's pixel words in column order,
-beam 0 to 127 within a column, with ``s_ref_tlast`` on the last beat. A column
-is used only once all 128 of its beats have been written. Beats are taken only
+beam 0 to 127 within a column, with ``s_ref_tlast`` on the last beat. Columns
+are whole (128 beats, each beam once) and ascend by one modulo 1,024. A column
+is used only once all 128 of its beats have been written. With a short or
+skipped column the results are no longer independent of stream timing. Beats are taken only
 while a pass is active and before that pass's reference ``tlast``. Once all
 the pass's points have read the band, the remaining beats up to the reference
 ``tlast`` are accepted and dropped. Beats of the next pass wait for its
@@ -351,10 +353,12 @@ zero and ignores writes.
 The accumulators are, in order: the 21 terms of J^T J (00, 01, 02, 03, 04,
 05, 11, 12, ..., 55), the six terms of J^T e, e^2 and the match count.
 
-``NORMAL_ENABLE`` = 0 stops the window unit and abandons the frame in
-progress: windows that were not yet handed to an engine give no output. When
-it is set again, the next tdest 0 beat starts a new frame. Results already
-handed to an engine are delivered.
+``NORMAL_ENABLE`` = 0 makes the window unit take no tdest 0 beat, so they
+wait in the tdest 0 queue. Cleared between frames, once the last output beat
+of the frame has been taken, it has no other effect. Cleared in mid-frame, it
+abandons the frame: points whose windows were not complete give no output,
+and which those are depends on timing. When it is set again, the next tdest 0
+beat starts a new frame.
 
 Requests that meet
 ------------------

@@ -144,9 +144,10 @@ Normalization
 With T = c00 + c11 + c22 the trace, the shift s is the least s >= 0 with
 T < 2^(22+s). Each term is then rounded, a_ij = round(c_ij, s), with a_ij =
 c_ij when s = 0. Every eigenvalue of C is at most its trace, so after the
-shift no eigenvalue exceeds 2^22 + 2. Normalizing on the largest term instead
-would let an eigenvalue reach three times full scale and wrap the vectoring
-pair (design review, finding S4).
+shift no eigenvalue exceeds 2^22 + 2. Normalizing on the largest term to the
+24-bit input range instead would let an eigenvalue reach three times full
+scale, and the vectoring pair 8.14 times, past its 27-bit register (design
+review, finding S4).
 
 Dispatch and collection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,7 +234,7 @@ reference beats are taken only while a pass is active, and from each stream
 only up to its ``tlast``. Beats that arrive earlier wait in their buffers until
 the next ``START``. A pass ends when both streams have delivered ``tlast`` and
 the last point has been accumulated. The sums are then stable until the next
-``START``.
+``START``, which also clears ``PASS_DONE``.
 
 Projection
 ~~~~~~~~~~
@@ -253,13 +254,15 @@ Projection
    nearest of 1,024 columns, since a column's azimuth is its centre.
 4. Elevation: the final x of the azimuth CORDIC is K r_xy. The vectoring pair
    (x, round(q_z KZ, 14)) with KZ = 26,981 (K in Q1.14) runs the same sixteen
-   steps from an angle of 0, giving el as a signed 16-bit angle.
+   steps from an angle of 0 in 21-bit signed registers, since the pair grows
+   to 4.7 times 2^17, giving el as a signed 16-bit angle.
 5. Beam: a seven-step binary search of the 128-entry beam table E (16-bit
    signed BAU). Starting from j = 0, for k = 6 down to 0, j becomes j + 2^k
    when E[j + 2^k] <= el. Then, when j < 127 and E[j+1] - el < el - E[j]
-   (17-bit signed differences), j becomes j + 1. The result is the nearest
-   entry, lower index on a tie, for an ascending table, and is defined for any
-   table contents.
+   (17-bit signed differences), j becomes j + 1. For an ascending table the
+   result is the nearest entry, the lower index when two neighbouring entries
+   are equally near, and the last of several equal entries. Any table
+   contents give a defined result.
 
 Reference band
 ~~~~~~~~~~~~~~

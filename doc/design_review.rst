@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work against concrete cases, and again
+later by a second reading of the plan and the requirements. Each finding
+below gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Model tests are in
+``model/test_icp_model.py``, bench runs are the ``+test=`` runs of
+``tb/subotica_icp_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pair (0,1) with a00 = 2, a11 = 3, a01 = 1: the vectoring pair turned
+       the other way from the other pairs, leaving a01 at 0.89 after it was
+       cleared, and the pre-negation swapped the rebuilt diagonal.
+     - high
+     - Vector (a_pp - a_qq, 2 a_pq), for which every pair turns the same way.
+       Keep the negation as a flag and rebuild the diagonal from the
+       unchanged sum and the signed difference.
+     - model test against a floating-point eigen-solver, planar and random
+       matrices in both diagonal orders; bench ``normals`` bit-exact
+   * - R2
+     - e needs 3 products and q x n needs 6, on top of 28 accumulated ones:
+       37 products on 7 multipliers take 6 cycles, 15.7 M cycles a frame.
+     - high
+     - Three 18 x 10 multipliers of their own form e and J. The seven
+       shared ones serve the 28 accumulated products.
+     - bench ``workload``, figure ``corr_cycles``
+   * - R3
+     - A point proceeded once beam 0 of its column was written; a tvalid gap
+       decided hit or miss; the first pass read columns of an earlier frame.
+     - high
+     - Per-slot column tag and 128-beat count, cleared at reset and START.
+       Read and write rules that make the band at each read follow from the
+       point sequence alone.
+     - model test of random stream interleavings; bench ``yaw_wrap``,
+       ``two_passes``, ``gaps``
+   * - R4
+     - Points of column 5 at 5 m spread over 316 to 324 angle units, and the
+       top ten bits gave column 4 for half of them.
+     - high
+     - Round the azimuth to the nearest column.
+     - model test of the column rounding; bench ``self_match``
+   * - R5
+     - Two sequential micro-rotations need two shift-and-add stages, and the
+       merged form needs a second shifter by 2i, five mux levels.
+     - high
+     - The merged form is the specified one; shifter selects are one-hot and
+       registered a cycle early; the loop may use SLVT.
+     - per-engine loop slack report at the slow corner
+   * - R6
+     - A short core reset after a read's acknowledge let the core see the
+       request again and pulse ``cfg_ack`` twice.
+     - high
+     - The core half of the handshake is reset from ``rst_cfg_n`` only, and
+       performs no access while the core is in reset.
+     - bench ``reset_core``, ``reset_cfg``
+   * - R7
+     - The beam table reloaded in mid-pass, or START in mid-pass, mixed two
+       tables or cleared sums with points in flight.
+     - medium
+     - Both are acknowledged without effect during a pass and set ``ERROR``.
+     - model test; bench ``two_passes``
+   * - R8
+     - With the reset held 20 cycles, a gate closed at the first edge kept its
+       registers at their power-up values.
+     - high
+     - Every clock gate is held open while its domain's reset is asserted,
+       and the minimum reset length is stated.
+     - four-state reset simulation; gate-level runs from random starts
+   * - R9
+     - At a 1:10 interleave and N = 3 the 4-deep queue filled and held back
+       tdest 1 beats, 5.33 cycles per correspondence.
+     - high
+     - Ratio 1:20, DMA pacing of tdest 0 beats to one per 160/N cycles in
+       bursts of 8, queues of 8.
+     - bench ``workload``, figures ``corr_cycles`` and ``normal_cycles``
+   * - R10
+     - An M7 strap of 0.16 um with its 0.072 um spacing blocks 0.336 um,
+       which always holds a reserved track.
+     - high
+     - M7 supply straps of 0.032 um on unreserved tracks only, current on
+       widened M5 and M6 straps.
+     - CI floorplan check; sign-off ``ir``
+   * - R11
+     - Terms saturated to -2^17 give products of 2^34, and 2^17 of them sum
+       to 2^51, one past the 52-bit range.
+     - medium
+     - Saturate symmetrically to ±(2^17 - 1).
+     - model test of the bound; bench ``saturation``
+   * - R12
+     - With a_pq = 0 every step was said to take the same direction.
+     - rejected
+     - With a_pp and a_qq apart, the direction follows the sign of y after
+       each step and the sequence returns toward zero. With a_pp = a_qq and
+       a_pq = 0 the pair stays at zero and the rotation does turn 99.9
+       degrees, which is harmless because that 2 x 2 block is a multiple of
+       the identity. The sign for y = 0 is specified.
+     - model tests with a diagonal matrix, distinct and repeated diagonal
+   * - S1
+     - With the band centre at the largest predicted column, one near point
+       predicted 76 columns ahead moved the band there, and the following
+       9,200 points missed. A point without a return could do worse.
+     - high
+     - The band centre follows the pass's beat count and a yaw offset set
+       by software. A point outside the band, or without a return, is a
+       miss and moves nothing.
+     - model test of the band centre; bench ``yaw_wrap``
+   * - S2
+     - With reads waiting for m + 4 and writes stopped at m + 4, reads and
+       writes never overlapped: 5 cycles a correspondence.
+     - high
+     - Points read once c_hi reaches m + 3 and match columns m - 3 to m + 3,
+       while the reference fills column m + 4.
+     - bench ``workload``, figure ``corr_cycles``
+   * - S3
+     - Beats of the next pass arriving before its START could be dropped,
+       erased by START, or projected with the old pose, and a consumed
+       reference tlast could leave the pass without an end.
+     - high
+     - Each stream is taken only while a pass is active and up to its own
+       tlast; dropping stops at the reference tlast; START keeps buffered
+       beats.
+     - bench ``two_passes``, ``gaps``
+   * - S4
+     - A narrow patch along (1,1,1) with all six terms near full scale gave
+       an eigenvalue of 3M, a pair of 8.14M against 8M after CORDIC growth,
+       a wrapped X and a normal 90 degrees wrong.
+     - high
+     - Normalize on the trace, so that no eigenvalue exceeds full scale.
+     - model test of the narrow patch
