@@ -328,9 +328,10 @@ and ``u_neq`` adds the 21 terms J_i J_j (i <= j, row-major), the six terms
 J_i e, e^2 and 1 into 29 accumulators of 52 bits. Every term lies within
 ±(2^17 - 1), so with at most 2^17 points a frame no sum exceeds
 2^17 (2^17 - 1)^2 < 2^51. The nine products that form e and the cross
-product use three 18 x 10 multipliers over four cycles, and the 28
-accumulated products share seven 18 x 18 multipliers over the same four
-cycles, each multiplier in two pipeline stages.
+product use three 18 x 10 multipliers over four cycles. The 28 accumulated
+products share seven multipliers over the same four cycles: three of 18 x 18
+and four of 18 x 10, which always take a normal component as one operand.
+Each multiplier has two pipeline stages.
 
 Memories
 --------
