@@ -240,7 +240,8 @@ They are taken only while a pass is active and before that pass's tdest 1
 ``tlast``. A tdest 1 beat that arrives earlier is held in the tdest 1 queue,
 and once that queue is full, in the skid buffer, which holds back the tdest 0
 beats behind it. A DMA engine therefore starts a pass before sending more than
-8 of its tdest 1 beats.
+8 of its tdest 1 beats. At most 10 tdest 1 beats are taken before ``START``:
+8 in the queue and 2 in the skid buffer.
 
 The DMA engine keeps the tdest 0 beats to at most one per 160/N cycles on
 average, in bursts of at most 8 beats, N being the ``ENGINES`` register. The
@@ -278,7 +279,8 @@ all four until ``cfg_ack`` rises. The block performs the access in
 master then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The next
 request may rise in the cycle after ``cfg_ack`` is seen low. An access takes
 about 3 ``clk_cfg`` and 3 ``clk_core`` cycles each way, about 50 ns. After a
-write, ``cfg_rdata`` is zero.
+write, ``cfg_rdata`` is zero. ``cfg_rdata`` changes only in the cycle in which
+``cfg_ack`` rises.
 
 Registers are 32 bits wide at word addresses. Unused bits read as zero, and
 fields narrower than 32 bits take the low bits of a write and read back
@@ -416,4 +418,9 @@ Resets
        ``START``.
 
 Each reset must be held for at least 8 cycles of its own clock, with the
-clock running.
+clock running. The ports take their reset values within 3 edges of the clock
+after the reset port falls, since the reset passes a two-stage synchronizer.
+With ``test_mode`` = 1 the reset ports act on the registers directly, at the
+next edge. A ``cfg_ack`` that is high when ``cfg_req`` falls falls as usual
+during a core reset, since the core half of the handshake is not reset by
+``rst_core_n``.

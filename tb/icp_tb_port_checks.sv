@@ -104,6 +104,14 @@ module icp_tb_port_checks (
       failures++;
     end
 
+  // read data taken into clk_cfg only when the acknowledge rises
+  rdata_with_ack: assert property (@(posedge clk_cfg) disable iff (!enable || !rst_cfg_n)
+      !$stable(cfg_rdata) |-> $rose(cfg_ack))
+    else begin
+      $display("BENCH FAIL: %0t: cfg_rdata changed without a rising cfg_ack", $realtime);
+      failures++;
+    end
+
   // one acknowledge per request
   always @(posedge clk_cfg) begin
     request_before <= cfg_req;

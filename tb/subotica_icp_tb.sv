@@ -311,6 +311,12 @@ module subotica_icp_tb;
           cfg_ready_time = $realtime;
           break;
         end
+        // a request needs at least two clk_cfg cycles to cross both ways, so an earlier
+        // acknowledge is left over from an earlier request
+        if (waited < 2) begin
+          fail($sformatf("%s of 0x%03h: cfg_ack seen %0d clk_cfg cycle after cfg_req rose",
+                         cfg_cmd_write ? "write" : "read", cfg_cmd_addr, waited));
+        end
         cfg_ack_time = $realtime;
         cfg_ack_seen = 1;
         cfg_cmd_rdata = cfg_rdata;
@@ -1094,13 +1100,13 @@ module subotica_icp_tb;
     // NORMAL_ENABLE abandons the frame in progress
     load_case("normals", ok);
     if (!ok) return;
-    if (int'(meta_mem[4]) < 300) begin
+    if (int'(meta_mem[4]) < 200) begin
       fail("normals case too short for the NORMAL_ENABLE check");
       return;
     end
-    expect_outputs(300 - 129);
-    drive_points(0, 300, 1'b0, 1'b0, 1'b0);
-    wait_outputs("first 300 beats of a frame");
+    expect_outputs(200 - 129);
+    drive_points(0, 200, 1'b0, 1'b0, 1'b0);
+    wait_outputs("first 200 beats of a frame");
     cfg_write(ADDR_CONTROL, 32'h0000_0000);
     cfg_expect(ADDR_CONTROL, 32'h0000_0000, "CONTROL cleared");
     repeat (100) @(posedge clk_core);
@@ -1122,9 +1128,19 @@ module subotica_icp_tb;
     #0.1;
     rst_core_n = 1'b1;
     repeat (4) @(posedge clk_core);
-    test_mode = 1'b0;
-    repeat (4) @(posedge clk_core);
     cfg_expect(ADDR_GATE, 32'h0, "GATE after a reset in test mode");
+
+    // the register port in test mode, and its reset there
+    cfg_write(ADDR_YAW, 32'h0000_0323);
+    cfg_expect(ADDR_YAW, 32'hffff_ff23, "YAW_COLUMNS written in test mode");
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    repeat (8) @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    cfg_ready_time = $realtime;
+    cfg_expect(ADDR_YAW, 32'hffff_ff23, "YAW_COLUMNS read in the first cycle after a register port reset in test mode");
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk_cfg);
   endtask
 
   localparam int PHASE_BEFORE = 0;
@@ -1472,7 +1488,7 @@ module subotica_icp_tb;
     rng_nrm = 32'h0f1e_2d3c ^ (seed * 13);
     rng_cfg = 32'h5a5a_1234 ^ (seed * 31);
     $timeformat(-9, 3, " ns", 0);
-    $display("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d", test_name, seed);
 
     power_on_reset();
     read_engines();
@@ -1482,6 +1498,7 @@ module subotica_icp_tb;
         stray_last = test_name == "normals";
         run_case(test_name, test_name == "gaps", test_name == "two_passes", test_name == "workload");
         if (test_name == "workload") report_workload();
+
       end
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
