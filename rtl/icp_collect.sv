@@ -3,6 +3,7 @@ module icp_collect #(
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     scan_en,
   input  logic                                     meta_valid,
   output logic                                     meta_ready,
   input  logic [63:0]                              meta_point,
@@ -22,48 +23,18 @@ module icp_collect #(
   localparam int DEPTH       = 8;
   localparam int ENGINE_BITS = (NUM_ENGINES > 1) ? $clog2(NUM_ENGINES) : 1;
 
-  // carry-save reduction of up to 34 rows to two
-  function automatic logic [1:0][31:0] reduce(input logic [33:0][31:0] rows, input int count);
-    logic [33:0][31:0] level;
-    logic [33:0][31:0] next;
-    int                size;
-    int                groups;
-    level = rows;
-    size  = count;
-    for (int depth = 0; depth < 9; depth++) begin
-      if (size > 2) begin
-        next   = '0;
-        groups = size / 3;
-        for (int g = 0; g < 12; g++) begin
-          if (g < groups) begin
-            next[2*g]   = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
-            next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2]) | (level[3*g+1] & level[3*g+2])) << 1;
-          end
-        end
-        for (int r = 0; r < 2; r++) begin
-          if (r < size - 3 * groups) begin
-            next[2*groups+r] = level[3*groups+r];
-          end
-        end
-        size  = 2 * groups + (size - 3 * groups);
-        level = next;
-      end
-    end
-    return level[1:0];
-  endfunction
-
   // Q2.21 to Q1.8, rounded and saturated
-  function automatic logic signed [9:0] to_q18(input logic signed [23:0] value);
-    logic signed [24:0] rounded;
-    logic signed [11:0] shifted;
-    rounded = 25'(value) + 25'sd4096;
-    shifted = rounded[24:13];
-    if (shifted > 12'sd511) begin
+  function automatic logic signed [9:0] to_q18(input logic signed [11:0] value);
+    logic signed [11:0] half;
+    logic signed [11:0] rounded;
+    half    = value >>> 1;
+    rounded = half + (value[0] ? 12'sd1 : 12'sd0);
+    if (rounded > 12'sd511) begin
       return 10'sd511;
-    end else if (shifted < -12'sd511) begin
+    end else if (rounded < -12'sd511) begin
       return -10'sd511;
     end
-    return shifted[9:0];
+    return rounded[9:0];
   endfunction
 
   // window order queue
@@ -104,10 +75,24 @@ module icp_collect #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= {meta_last, meta_normal, meta_column, meta_beam, meta_point};
+  // Each entry has its own clock gate, opened only in the cycle that writes it, which saves the
+  // hold multiplexer of every storage bit.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [82:0] data;
+
+    icp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((push && write_index == 3'(k)) || rst),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= {meta_last, meta_normal, meta_column, meta_beam, meta_point};
     end
+
+    assign entry[k] = data;
   end
 
   assign head_valid  = (count != 4'd0);
@@ -118,15 +103,28 @@ module icp_collect #(
   assign head_normal = head[81];
   assign head_last   = head[82];
 
-  // take the head when its engine result is there, in dispatch order
+  // The head stays in the queue until its word is loaded into the output register. A normal takes
+  // its engine result, then five cycles for the dot product with the point: radix-4 digits of the
+  // three normal terms, most significant first, accumulated by Horner's rule.
+  typedef enum logic [1:0] {
+    WAIT,
+    DOT,
+    EMIT
+  } state_t;
+
+  state_t                 state;
+  logic [2:0]             digit;
   logic [ENGINE_BITS-1:0] engine;
-  logic                   advance;
   logic                   take;
   logic                   take_result;
+  logic                   out_load;
+  logic signed [2:0][9:0] normal;
+  logic [27:0]            dot;
 
-  assign take        = advance && head_valid && (!head_normal || result_valid[engine]);
+  assign take        = (state == WAIT) && head_valid && (!head_normal || result_valid[engine]);
   assign take_result = take && head_normal;
-  assign pop         = take;
+  assign out_load    = !m_nrm_tvalid || m_nrm_tready;
+  assign pop         = (state == EMIT) && out_load;
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -142,138 +140,120 @@ module icp_collect #(
     end
   end
 
-  // stage 1: normal in Q1.8
-  logic                  first_valid;
-  logic [63:0]           first_point;
-  logic [6:0]            first_beam;
-  logic [9:0]            first_column;
-  logic                  first_normal;
-  logic                  first_last;
-  logic signed [2:0][9:0] first_n;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      first_valid <= 1'b0;
-    end else if (advance) begin
-      first_valid <= take;
+      state <= WAIT;
+      digit <= 3'd4;
+    end else begin
+      case (state)
+        WAIT: begin
+          digit <= 3'd4;
+          if (take) begin
+            state <= head_normal ? DOT : EMIT;
+          end
+        end
+        DOT: begin
+          digit <= digit - 3'd1;
+          if (digit == 3'd0) begin
+            state <= EMIT;
+          end
+        end
+        default: begin
+          if (out_load) begin
+            state <= WAIT;
+          end
+        end
+      endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      first_point  <= head_point;
-      first_beam   <= head_beam;
-      first_column <= head_column;
-      first_normal <= head_normal;
-      first_last   <= head_last;
-      for (int i = 0; i < 3; i++) begin
-        first_n[i] <= head_normal ? to_q18(result_v[engine][i]) : 10'sd0;
-      end
-    end
-  end
-
-  // stage 2: dot product with the point, carry-save
-  logic [33:0][31:0]     dot_rows;
-  logic                  second_valid;
-  logic [63:0]           second_point;
-  logic [6:0]            second_beam;
-  logic [9:0]            second_column;
-  logic                  second_normal;
-  logic                  second_last;
-  logic signed [2:0][9:0] second_n;
-  logic [1:0][31:0]      second_dot;
+  // booth terms of one digit
+  logic [2:0][27:0] term;
+  logic [2:0]       term_neg;
 
   always_comb begin
-    dot_rows = '0;
     for (int i = 0; i < 3; i++) begin
-      logic [31:0] coordinate;
-      coordinate = 32'(signed'(first_point[16*i +: 16]));
-      for (int k = 0; k < 9; k++) begin
-        dot_rows[10*i+k] = first_n[i][k] ? (coordinate << k) : '0;
+      logic [10:0] bits;
+      logic [2:0]  group;
+      logic [27:0] coordinate;
+      bits        = {normal[i], 1'b0};
+      group       = bits[2*digit +: 3];
+      coordinate  = 28'(signed'(head_point[16*i +: 16]));
+      term_neg[i] = group[2];
+      case (group)
+        3'b001, 3'b010, 3'b101, 3'b110: term[i] = coordinate;
+        3'b011, 3'b100:                 term[i] = coordinate << 1;
+        default:                        term[i] = '0;
+      endcase
+      term[i] = term[i] ^ {28{term_neg[i]}};
+    end
+  end
+
+  // 4 dot + terms, with the three negation carries in free low bits
+  logic [27:0] row0;
+  logic [27:0] sum1;
+  logic [27:0] carry1;
+  logic [27:0] sum2;
+  logic [27:0] carry2;
+
+  assign row0   = {dot[25:0], 1'b0, term_neg[0]};
+  assign sum1   = row0 ^ term[0] ^ term[1];
+  assign carry1 = {(row0[26:0] & term[0][26:0]) | (row0[26:0] & term[1][26:0]) | (term[0][26:0] & term[1][26:0]), term_neg[1]};
+  assign sum2   = sum1 ^ carry1 ^ term[2];
+  assign carry2 = {(sum1[26:0] & carry1[26:0]) | (sum1[26:0] & term[2][26:0]) | (carry1[26:0] & term[2][26:0]), term_neg[2]};
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      for (int i = 0; i < 3; i++) begin
+        normal[i] <= head_normal ? to_q18(result_v[engine][i][23:12]) : 10'sd0;
       end
-      dot_rows[10*i+9] = first_n[i][9] ? ~(coordinate << 9) : '0;
-      dot_rows[30+i]   = {31'd0, first_n[i][9]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      second_valid <= 1'b0;
-    end else if (advance) begin
-      second_valid <= first_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      second_point  <= first_point;
-      second_beam   <= first_beam;
-      second_column <= first_column;
-      second_normal <= first_normal;
-      second_last   <= first_last;
-      second_n      <= first_n;
-      second_dot    <= reduce(dot_rows, 33);
+      dot <= '0;
+    end else if (state == DOT) begin
+      dot <= sum2 + carry2;
     end
   end
 
   // orientation toward the sensor and the pixel word
-  logic [31:0]            dot;
   logic                   facing_away;
   logic signed [2:0][9:0] oriented;
-  logic [127:0]           word;
+  logic                   out_clk;
 
-  assign dot         = second_dot[0] + second_dot[1];
-  assign facing_away = !dot[31] && (dot != 32'd0);
+  assign facing_away = !dot[27] && (dot != 28'd0);
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      oriented[i] = facing_away ? -second_n[i] : second_n[i];
+      oriented[i] = facing_away ? -normal[i] : normal[i];
     end
   end
-
-  assign word = {16'd0,
-                 second_point[63:49],
-                 second_column,
-                 second_beam,
-                 second_normal,
-                 second_point[48],
-                 oriented[2],
-                 oriented[1],
-                 oriented[0],
-                 second_point[47:0]};
-
-  // output skid buffer; m_nrm_tready only steers the output registers
-  logic         skid_valid;
-  logic [128:0] skid_data;
-  logic         out_load;
-
-  assign advance  = !skid_valid;
-  assign out_load = !m_nrm_tvalid || m_nrm_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m_nrm_tvalid <= 1'b0;
-      skid_valid   <= 1'b0;
-    end else begin
-      if (out_load) begin
-        m_nrm_tvalid <= skid_valid || (advance && second_valid);
-        skid_valid   <= 1'b0;
-      end else if (advance && second_valid) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (out_load) begin
+      m_nrm_tvalid <= (state == EMIT);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        {m_nrm_tlast, m_nrm_tdata} <= skid_data;
-      end else begin
-        {m_nrm_tlast, m_nrm_tdata} <= {second_last, word};
-      end
-    end else if (advance && second_valid) begin
-      skid_data <= {second_last, word};
-    end
+  icp_clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (pop || rst),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    m_nrm_tlast        <= head_last;
+    m_nrm_tdata[111:0] <= {head_point[63:49],
+                           head_column,
+                           head_beam,
+                           head_normal,
+                           head_point[48],
+                           oriented[2],
+                           oriented[1],
+                           oriented[0],
+                           head_point[47:0]};
   end
+
+  assign m_nrm_tdata[127:112] = '0;
 
 endmodule

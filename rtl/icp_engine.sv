@@ -36,12 +36,11 @@ module icp_engine (
   logic signed [25:0] u;
   logic signed [25:0] w;
   logic signed [26:0] s;
-  logic               neg;
   logic signed [2:0][2:0][23:0] v;
   logic [15:0]        select_step;
-  logic [15:0]        select_v;
   logic [15:0]        greater_step;
-  logic [15:0]        greater_v;
+  logic [3:0]         amount_step;
+  logic [3:0]         amount_v;
   logic               v_dir;
   logic [1:0]         column;
 
@@ -53,50 +52,72 @@ module icp_engine (
   logic v_step_cycle;
   logic v_scale_cycle;
 
-  // pair (p, q) with r the third index: 0 = (0,1), 1 = (0,2), 2 = (1,2)
-  assign pair = (rotation == 4'd0 || rotation == 4'd3 || rotation == 4'd6) ? 2'd0 :
-                (rotation == 4'd1 || rotation == 4'd4 || rotation == 4'd7) ? 2'd1 : 2'd2;
-
-  assign load_cycle    = (phase == ROTATE) && (step == 5'd0);
-  assign scale_cycle   = (phase == ROTATE) && (step == 5'd16);
-  assign v_step_cycle  = (phase == ROTATE) && (step != 5'd0);
-  assign v_scale_cycle = (load_cycle && rotation != 4'd0) || (phase == SELECT);
-
   // Sequencing shares the gated clock with the datapath, so the gated registers read no register of the
   // free-running clock. The job inputs come from the window, which holds them for a second cycle.
+  // The cycle flags are decoded from the next state and registered, to keep them off the datapath.
+  phase_t     phase_next;
+  logic [3:0] rotation_next;
+  logic [4:0] step_next;
+  logic       defer_cycle;
+  logic       fix_cycle;
+
+  always_comb begin
+    phase_next    = phase;
+    rotation_next = rotation;
+    step_next     = step;
+    case (phase)
+      IDLE: begin
+        if (job_load) begin
+          phase_next    = ROTATE;
+          rotation_next = 4'd0;
+          step_next     = 5'd0;
+        end
+      end
+      ROTATE: begin
+        if (step == 5'd16) begin
+          step_next = 5'd0;
+          if (rotation == 4'd8) begin
+            phase_next = SELECT;
+          end else begin
+            rotation_next = rotation + 4'd1;
+          end
+        end else begin
+          step_next = step + 5'd1;
+        end
+      end
+      SELECT: begin
+        phase_next = HANDOFF;
+      end
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      phase    <= IDLE;
-      rotation <= 4'd0;
-      step     <= 5'd0;
+      phase         <= IDLE;
+      rotation      <= 4'd0;
+      step          <= 5'd0;
+      pair          <= 2'd0;
+      load_cycle    <= 1'b0;
+      scale_cycle   <= 1'b0;
+      v_step_cycle  <= 1'b0;
+      v_scale_cycle <= 1'b0;
+      defer_cycle   <= 1'b0;
+      fix_cycle     <= 1'b0;
     end else begin
-      case (phase)
-        IDLE: begin
-          if (job_load) begin
-            phase    <= ROTATE;
-            rotation <= 4'd0;
-            step     <= 5'd0;
-          end
-        end
-        ROTATE: begin
-          if (step == 5'd16) begin
-            step <= 5'd0;
-            if (rotation == 4'd8) begin
-              phase <= SELECT;
-            end else begin
-              rotation <= rotation + 4'd1;
-            end
-          end else begin
-            step <= step + 5'd1;
-          end
-        end
-        SELECT: begin
-          phase <= HANDOFF;
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      phase         <= phase_next;
+      rotation      <= rotation_next;
+      step          <= step_next;
+      pair          <= 2'(rotation_next % 4'd3);
+      load_cycle    <= (phase_next == ROTATE) && (step_next == 5'd0);
+      scale_cycle   <= (phase_next == ROTATE) && (step_next == 5'd16);
+      v_step_cycle  <= (phase_next == ROTATE) && (step_next != 5'd0);
+      v_scale_cycle <= ((phase_next == ROTATE) && (step_next == 5'd0) && (rotation_next != 4'd0)) ||
+                       (phase_next == SELECT);
+      defer_cycle   <= (phase_next == ROTATE) && (step_next == 5'd1) && (rotation_next != 4'd0);
+      fix_cycle     <= (phase_next == ROTATE) && (step_next == 5'd0) && (rotation_next != 4'd0);
     end
   end
 
@@ -111,11 +132,19 @@ module icp_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == HANDOFF) begin
-      result_v[0] <= v[0][column];
-      result_v[1] <= v[1][column];
-      result_v[2] <= v[2][column];
+  // the result register has its own gate, opened at hand-off
+  logic result_clk;
+
+  icp_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     ((phase == HANDOFF) || rst),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      result_v[k] <= (column == 2'd2) ? unit_out[k][23:0] : v[k][column];
     end
   end
 
@@ -154,54 +183,6 @@ module icp_engine (
       end
       if (first < 16) begin
         result[j] = result[j] | (greater[first] & value[26]);
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [25:0] shift26(input logic [25:0] value,
-                                          input logic [15:0] select,
-                                          input logic [15:0] greater);
-    logic [25:0] result;
-    int unsigned source;
-    int unsigned first;
-    result = '0;
-    for (int j = 0; j < 26; j++) begin
-      first = 16;
-      for (int k = 15; k >= 0; k--) begin
-        source = j + k;
-        if (source < 25) begin
-          result[j] = result[j] | (select[k] & value[source]);
-        end else begin
-          first = k;
-        end
-      end
-      if (first < 16) begin
-        result[j] = result[j] | (greater[first] & value[25]);
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [23:0] shift24(input logic [23:0] value,
-                                          input logic [15:0] select,
-                                          input logic [15:0] greater);
-    logic [23:0] result;
-    int unsigned source;
-    int unsigned first;
-    result = '0;
-    for (int j = 0; j < 24; j++) begin
-      first = 16;
-      for (int k = 15; k >= 0; k--) begin
-        source = j + k;
-        if (source < 23) begin
-          result[j] = result[j] | (select[k] & value[source]);
-        end else begin
-          first = k;
-        end
-      end
-      if (first < 16) begin
-        result[j] = result[j] | (greater[first] & value[23]);
       end
     end
     return result;
@@ -248,12 +229,6 @@ module icp_engine (
     logic [45:0] product;
     product = scale_ki(46'(value));
     return product[41:16];
-  endfunction
-
-  function automatic logic signed [23:0] scale24(input logic signed [23:0] value);
-    logic [45:0] product;
-    product = scale_ki(46'(value));
-    return product[39:16];
   endfunction
 
   // micro-rotation of the vectoring pair
@@ -304,8 +279,8 @@ module icp_engine (
   logic signed [25:0] u_step;
   logic signed [25:0] w_step;
 
-  assign u_shift = shift26(u, select_step, greater_step);
-  assign w_shift = shift26(w, select_step, greater_step);
+  assign u_shift = u >>> amount_step;
+  assign w_shift = w >>> amount_step;
   assign u_wide  = {u, 1'b1} + {w_shift ^ {26{y_negative}}, y_negative};
   assign w_wide  = {w, 1'b1} + {u_shift ^ {26{y_positive}}, y_positive};
   assign u_step  = u_wide[26:1];
@@ -372,51 +347,48 @@ module icp_engine (
   assign u_load  = load_dir ? diff_uw : sum_uw;
   assign w_load  = load_dir ? sum_uw : diff_wu;
 
-  // The scaling cycle folds a_pp = round(s + round(+-x * KI2, 16), 1) into one sum, with
-  // KI2 = 24167 = 2^15 - 2^13 - 2^9 + 2^7 - 2^5 + 2^3 - 1. A second sum of the complemented
-  // products gives a_qq = s - a_pp directly, which keeps both within one adder stage.
+  // The scaling cycle forms one diagonal term in a single sum, with
+  // KI2 = 24167 = 2^15 - 2^13 - 2^9 + 2^7 - 2^5 + 2^3 - 1:
+  //   a_pp = (2^16 (s + 1) + sx KI2 + c) >> 17 and a_qq = (2^16 s - sx KI2 + c') >> 17,
+  // with sx the x of the pair, negated for a pre-negated pair. The other diagonal term is s
+  // minus this one, written in the next load cycle. It is the one the next pair does not read:
+  // a_qq after (0,1) and (1,2), a_pp after (0,2), so the (0,2) rotation forms a_qq here.
+  logic               exact_qq;
+  logic               flip;
   logic [45:0]        x_mag;
   logic [45:0]        s_term;
   logic [45:0]        round_term;
-  logic [8:0][45:0]   pp_ops;
-  logic [8:0][45:0]   qq_ops;
-  logic [45:0]        pp_sum;
-  logic [45:0]        qq_sum;
-  logic signed [25:0] scale_pp;
-  logic signed [25:0] scale_qq;
+  logic [8:0][45:0]   diag_ops;
+  logic [45:0]        diag_sum;
+  logic signed [25:0] scale_diag;
   logic signed [25:0] scale_pr;
   logic signed [25:0] scale_qr;
 
-  assign x_mag      = neg ? ~46'(x) : 46'(x);
+  always_ff @(posedge gated_clk) begin
+    if (load_cycle) begin
+      exact_qq <= (pair == 2'd1);
+      flip     <= load_neg ^ (pair == 2'd1);
+    end
+  end
+
+  assign x_mag      = flip ? ~46'(x) : 46'(x);
   assign s_term     = 46'(s) << 16;
-  assign round_term = neg ? 46'd56934 : 46'd32768;
+  assign round_term = (flip ? 46'd56934 : 46'd32768) + (exact_qq ? 46'd4 : 46'd65540);
 
-  assign pp_ops[0] = x_mag << 15;
-  assign pp_ops[1] = ~(x_mag << 13);
-  assign pp_ops[2] = ~(x_mag << 9);
-  assign pp_ops[3] = x_mag << 7;
-  assign pp_ops[4] = ~(x_mag << 5);
-  assign pp_ops[5] = x_mag << 3;
-  assign pp_ops[6] = ~x_mag;
-  assign pp_ops[7] = s_term;
-  assign pp_ops[8] = round_term + 46'd65540;
+  assign diag_ops[0] = x_mag << 15;
+  assign diag_ops[1] = ~(x_mag << 13);
+  assign diag_ops[2] = ~(x_mag << 9);
+  assign diag_ops[3] = x_mag << 7;
+  assign diag_ops[4] = ~(x_mag << 5);
+  assign diag_ops[5] = x_mag << 3;
+  assign diag_ops[6] = ~x_mag;
+  assign diag_ops[7] = s_term;
+  assign diag_ops[8] = round_term;
 
-  assign qq_ops[0] = ~(x_mag << 15);
-  assign qq_ops[1] = x_mag << 13;
-  assign qq_ops[2] = x_mag << 9;
-  assign qq_ops[3] = ~(x_mag << 7);
-  assign qq_ops[4] = x_mag << 5;
-  assign qq_ops[5] = ~(x_mag << 3);
-  assign qq_ops[6] = x_mag;
-  assign qq_ops[7] = s_term;
-  assign qq_ops[8] = 46'd65538 - round_term;
-
-  assign pp_sum   = sum9(pp_ops);
-  assign qq_sum   = sum9(qq_ops);
-  assign scale_pp = pp_sum[42:17];
-  assign scale_qq = qq_sum[42:17];
-  assign scale_pr = scale26(u);
-  assign scale_qr = scale26(w);
+  assign diag_sum   = sum9(diag_ops);
+  assign scale_diag = diag_sum[42:17];
+  assign scale_pr   = unit_out[0];
+  assign scale_qr   = unit_out[1];
 
   // vectoring state
   always_ff @(posedge gated_clk) begin
@@ -426,7 +398,6 @@ module icp_engine (
       u   <= u_load;
       w   <= w_load;
       s   <= 27'(load_pp) + 27'(load_qq);
-      neg <= load_neg;
     end else begin
       x <= x_step;
       y <= y_step;
@@ -439,62 +410,150 @@ module icp_engine (
   always_ff @(posedge gated_clk) begin
     if (load_cycle) begin
       select_step  <= 16'h0002;
-      select_v     <= 16'h0001;
       greater_step <= 16'h0003;
-      greater_v    <= 16'h0001;
+      amount_step  <= 4'd1;
+      amount_v     <= 4'd0;
       v_dir       <= load_dir;
       v_pair      <= pair;
     end else begin
       select_step  <= {select_step[14:0], 1'b0};
-      select_v     <= select_step;
       greater_step <= {greater_step[14:0], 1'b1};
-      greater_v    <= greater_step;
+      amount_step  <= amount_step + 4'd1;
+      amount_v     <= amount_step;
       v_dir       <= y_negative;
     end
   end
 
-  // matrix
-  always_ff @(posedge gated_clk) begin
-    if (phase == IDLE && job_load) begin
-      a00 <= job_a[0];
-      a11 <= job_a[1];
-      a22 <= job_a[2];
+  // The matrix terms take a new value only at the job load, in scaling cycles and, for the
+  // diagonal term left over, in the next load cycle, so each group has its own clock gate
+  // instead of a hold multiplexer.
+  logic       job_start;
+  logic [3:0] matrix_enable;
+  logic [3:0] matrix_clk;
+
+  assign job_start        = (phase == IDLE) && job_load;
+  assign matrix_enable[0] = job_start || (scale_cycle && pair == 2'd0) || (fix_cycle && v_pair == 2'd1);
+  assign matrix_enable[1] = job_start || (scale_cycle && pair == 2'd2) || (fix_cycle && v_pair == 2'd0);
+  assign matrix_enable[2] = job_start || (scale_cycle && pair == 2'd1) || (fix_cycle && v_pair == 2'd2);
+  assign matrix_enable[3] = job_start || scale_cycle;
+
+  for (genvar g = 0; g < 4; g++) begin : g_matrix_gate
+    icp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (matrix_enable[g] || rst),
+      .test_enable(scan_en),
+      .gated_clk  (matrix_clk[g])
+    );
+  end
+
+  always_ff @(posedge matrix_clk[0]) begin
+    a00 <= (phase == IDLE) ? job_a[0] : scale_cycle ? scale_diag : 26'(s - 27'(a22));
+  end
+
+  always_ff @(posedge matrix_clk[1]) begin
+    a11 <= (phase == IDLE) ? job_a[1] : scale_cycle ? scale_diag : 26'(s - 27'(a00));
+  end
+
+  always_ff @(posedge matrix_clk[2]) begin
+    a22 <= (phase == IDLE) ? job_a[2] : scale_cycle ? scale_diag : 26'(s - 27'(a11));
+  end
+
+  always_ff @(posedge matrix_clk[3]) begin
+    if (phase == IDLE) begin
       a01 <= job_a[3];
       a02 <= job_a[4];
       a12 <= job_a[5];
-    end else if (scale_cycle) begin
+    end else begin
       case (pair)
         2'd0: begin
-          a00 <= scale_pp;
-          a11 <= scale_qq;
           a01 <= '0;
           a02 <= scale_pr;
           a12 <= scale_qr;
         end
         2'd1: begin
-          a00 <= scale_pp;
-          a22 <= scale_qq;
-          a02 <= '0;
           a01 <= scale_pr;
+          a02 <= '0;
           a12 <= scale_qr;
         end
         default: begin
-          a11 <= scale_pp;
-          a22 <= scale_qq;
-          a12 <= '0;
           a01 <= scale_pr;
           a02 <= scale_qr;
+          a12 <= '0;
         end
       endcase
     end
   end
 
-  // eigenvector rows, one cycle behind the vectoring pair
-  logic [1:0] col_p;
-  logic [1:0] col_q;
+  // eigenvector rows, one cycle behind the vectoring pair, with one-hot column selects
+  logic [2:0] col_p;
+  logic [2:0] col_q;
 
-  assign col_p = (v_pair == 2'd2) ? 2'd1 : 2'd0;
-  assign col_q = (v_pair == 2'd0) ? 2'd1 : 2'd2;
+  always_ff @(posedge gated_clk) begin
+    if (load_cycle) begin
+      col_p <= (pair == 2'd2) ? 3'b010 : 3'b001;
+      col_q <= (pair == 2'd0) ? 3'b010 : 3'b100;
+    end
+  end
+
+  // Three constant scalers serve the rotated pair (u, w) in the scaling cycle and the columns of V
+  // in turn: the column shared with the next pair in its load cycle, the other one in the cycle
+  // after, and after the last rotation column 1 in the selection cycle and column 2 at hand-off.
+  logic [2:0]              scale_select;
+  logic [2:0]              shared_column;
+  logic [2:0]              deferred_column;
+  logic                    scale_next;
+  logic                    shared_is_p;
+  logic signed [2:0][23:0] row_p_step;
+  logic signed [2:0][23:0] row_q_step;
+  logic signed [2:0][25:0] unit_in;
+  logic signed [2:0][25:0] unit_out;
+
+  // previous pair (0,1): shared 0, (0,2): shared 2, (1,2): shared 1
+  assign shared_column   = (v_pair == 2'd0) ? 3'b001 : (v_pair == 2'd1) ? 3'b100 : 3'b010;
+  assign deferred_column = (v_pair == 2'd0) ? 3'b010 : (v_pair == 2'd1) ? 3'b001 : 3'b100;
+
+  always_ff @(posedge gated_clk) begin
+    scale_select <= scale_cycle ? shared_column : deferred_column;
+  end
+
+  // scaler operands are registered a cycle early, from the values the registers are about to take
+
+  assign scale_next  = (phase_next == ROTATE) && (step_next == 5'd16);
+  assign shared_is_p = |(shared_column & col_p);
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (scale_next) begin
+        unit_in[k] <= (k == 0) ? u_step : (k == 1) ? w_step : '0;
+      end else if (scale_cycle) begin
+        unit_in[k] <= 26'(signed'(shared_is_p ? row_p_step[k] : row_q_step[k]));
+      end else begin
+        unit_in[k] <= 26'(signed'(v[k][0] & {24{deferred_column[0]}} |
+                                  v[k][1] & {24{deferred_column[1]}} |
+                                  v[k][2] & {24{deferred_column[2]}}));
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_unit
+    assign unit_out[k] = scale26(unit_in[k]);
+  end
+
+  // each column of V has its own clock gate
+  logic [2:0] column_enable;
+  logic [2:0] column_clk;
+
+  for (genvar c = 0; c < 3; c++) begin : g_column_gate
+    assign column_enable[c] = job_start || (v_step_cycle && (col_p[c] || col_q[c])) ||
+                              ((v_scale_cycle || defer_cycle) && scale_select[c]);
+
+    icp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (column_enable[c] || rst),
+      .test_enable(scan_en),
+      .gated_clk  (column_clk[c])
+    );
+  end
 
   for (genvar k = 0; k < 3; k++) begin : g_row
     logic signed [23:0] vp;
@@ -506,37 +565,64 @@ module icp_engine (
     logic signed [23:0] vp_step;
     logic signed [23:0] vq_step;
 
-    assign vp       = v[k][col_p];
-    assign vq       = v[k][col_q];
-    assign vp_shift = shift24(vp, select_v, greater_v);
-    assign vq_shift = shift24(vq, select_v, greater_v);
+    always_comb begin
+      vp = '0;
+      vq = '0;
+      for (int c = 0; c < 3; c++) begin
+        vp = vp | ({24{col_p[c]}} & v[k][c]);
+        vq = vq | ({24{col_q[c]}} & v[k][c]);
+      end
+    end
+
+    assign vp_shift = vp >>> amount_v;
+    assign vq_shift = vq >>> amount_v;
     assign vp_wide  = {vp, 1'b1} + {vq_shift ^ {24{v_dir}}, v_dir};
     assign vq_wide  = {vq, 1'b1} + {vp_shift ^ {24{~v_dir}}, ~v_dir};
     assign vp_step  = vp_wide[24:1];
     assign vq_step  = vq_wide[24:1];
 
-    always_ff @(posedge gated_clk) begin
-      if (phase == IDLE && job_load) begin
-        v[k][0] <= (k == 0) ? ONE : '0;
-        v[k][1] <= (k == 1) ? ONE : '0;
-        v[k][2] <= (k == 2) ? ONE : '0;
-      end else if (v_scale_cycle) begin
-        v[k][col_p] <= scale24(vp);
-        v[k][col_q] <= scale24(vq);
-      end else if (v_step_cycle) begin
-        v[k][col_p] <= vp_step;
-        v[k][col_q] <= vq_step;
+    assign row_p_step[k] = vp_step;
+    assign row_q_step[k] = vq_step;
+
+    for (genvar c = 0; c < 3; c++) begin : g_column
+      logic signed [23:0] term;
+
+      always_ff @(posedge column_clk[c]) begin
+        if (phase == IDLE) begin
+          term <= (k == c) ? ONE : '0;
+        end else if (v_step_cycle && col_p[c]) begin
+          term <= vp_step;
+        end else if (v_step_cycle && col_q[c]) begin
+          term <= vq_step;
+        end else begin
+          term <= unit_out[k][23:0];
+        end
       end
+
+      assign v[k][c] = term;
     end
   end
 
-  // smallest diagonal term, lowest index on a tie
+  // Smallest diagonal term, lowest index on a tie. After the last rotation, (1,2), a22 is
+  // s - a11, so a00 <= a22 becomes a00 + a11 <= s and a11 <= a22 becomes 2 a11 <= s.
+  logic signed [27:0] sum_00_11;
+  logic signed [27:0] twice_11;
+  logic               le_00_11;
+  logic               le_00_22;
+  logic               le_11_22;
+
+  assign sum_00_11 = 28'(a00) + 28'(a11);
+  assign twice_11  = 28'(a11) <<< 1;
+  assign le_00_11  = (a00 <= a11);
+  assign le_00_22  = (sum_00_11 <= 28'(s));
+  assign le_11_22  = (twice_11 <= 28'(s));
+
   always_ff @(posedge gated_clk) begin
     if (phase == SELECT) begin
-      if (a00 <= a11) begin
-        column <= (a00 <= a22) ? 2'd0 : 2'd2;
+      if (le_00_11) begin
+        column <= le_00_22 ? 2'd0 : 2'd2;
       end else begin
-        column <= (a11 <= a22) ? 2'd1 : 2'd2;
+        column <= le_11_22 ? 2'd1 : 2'd2;
       end
     end
   end

@@ -99,6 +99,8 @@ module icp_neq (
   logic [HIGH_BITS-1:0]    count_high;
   logic                    count_carry;
   logic [51:0]             sums [SUMS];
+  logic [SUMS-1:0]         read_select;
+  logic [51:0]             read_value;
 
   // one point every four cycles
   assign accept = assoc_valid & assoc_ready;
@@ -401,12 +403,24 @@ module icp_neq (
   assign sums[SUMS-1] = {count_high, count_low};
 
   // read port
+  // The index is decoded into a one-hot register first, so that the read
+  // becomes a flat and-or of the sums instead of a binary mux tree. u_regs
+  // samples the value two cycles after it sets the index.
   always_ff @(posedge clk) begin
-    if (sum_index < 5'(SUMS)) begin
-      sum_value <= sums[sum_index];
-    end else begin
-      sum_value <= '0;
+    for (int index = 0; index < SUMS; index++) begin
+      read_select[index] <= sum_index == 5'(index);
     end
+  end
+
+  always_comb begin
+    read_value = '0;
+    for (int index = 0; index < SUMS; index++) begin
+      read_value = read_value | (sums[index] & {52{read_select[index]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_value <= read_value;
   end
 
 endmodule

@@ -83,6 +83,13 @@ module icp_proj (
   logic [15:0]             elevation_register [4];
 
   // beam search
+  logic [6:0]              read_stage;
+  logic [15:0]             read_value;
+  logic                    read_blocked;
+  logic                    read_clk;
+  logic [6:0]              search_busy;
+  logic signed [15:0]      search_candidate [7];
+  logic [63:0]             search_select [6];
   logic signed [15:0]      search_el [7];
   logic [6:0]              search_index [7];
   logic signed [15:0]      search_low [7];
@@ -140,8 +147,32 @@ module icp_proj (
     assign beam_table[entry] = value;
   end
 
-  always_ff @(posedge clk) begin
-    beam_rdata <= beam_table[beam_rindex];
+  // register read through the search stages
+  // Every stage reads its candidates with a one-hot select, which is the
+  // point's own select in the cycle the stage takes a point and the decoded
+  // register index in every other cycle. A stage is busy for at most one of
+  // two consecutive cycles, and u_regs holds the index for two cycles, so
+  // beam_rdata is loaded at least once before it is sampled.
+  always_comb begin
+    read_value = beam_rindex == 7'd0 ? beam_table[0] : '0;
+    read_blocked = 1'b0;
+    for (int stage = 0; stage < 7; stage++) begin
+      if (read_stage[stage]) begin
+        read_value = read_value | search_candidate[stage];
+        read_blocked = read_blocked | search_busy[stage];
+      end
+    end
+  end
+
+  icp_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (~read_blocked | rst),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    beam_rdata <= read_value;
   end
 
   // point register
@@ -390,24 +421,28 @@ module icp_proj (
   end
 
   // beam search, stages 38 to 44
-  // Stage s compares with entry j + 2^k, k = 6 - s, out of 2^s candidates,
-  // and keeps the entries below and above, so that no stage reads the table
-  // a second time.
+  // Stage s compares with entry j + 2^k, k = 6 - s, one of 2^s candidates
+  // picked by a one-hot select, and keeps the entries below and above, so
+  // that no stage reads the table a second time.
   for (genvar stage = 0; stage < 7; stage++) begin : g_search
     localparam int STEP = 1 << (6 - stage);
+    localparam int CANDIDATES = 1 << stage;
 
-    logic               search_clk;
-    logic signed [15:0] el;
-    logic [6:0]         index;
-    logic signed [15:0] low;
-    logic signed [15:0] high;
-    logic               upper;
-    logic signed [15:0] candidate;
-    logic signed [15:0] el_value;
-    logic [6:0]         index_value;
-    logic signed [15:0] low_value;
-    logic signed [15:0] high_value;
-    logic               upper_value;
+    logic                    search_clk;
+    logic signed [15:0]      el;
+    logic [6:0]              index;
+    logic signed [15:0]      low;
+    logic signed [15:0]      high;
+    logic                    upper;
+    logic [CANDIDATES-1:0]   point_select;
+    logic [CANDIDATES-1:0]   select;
+    logic signed [15:0]      candidate;
+    logic                    take;
+    logic signed [15:0]      el_value;
+    logic [6:0]              index_value;
+    logic signed [15:0]      low_value;
+    logic signed [15:0]      high_value;
+    logic                    upper_value;
 
     if (stage == 0) begin : g_first
       assign el = elevation_register[3];
@@ -415,26 +450,44 @@ module icp_proj (
       assign low = beam_table[0];
       assign high = '0;
       assign upper = 1'b0;
+      assign point_select = 1'b1;
     end else begin : g_next
       assign el = search_el[stage-1];
       assign index = search_index[stage-1];
       assign low = search_low[stage-1];
       assign high = search_high[stage-1];
       assign upper = search_upper[stage-1];
+      assign point_select = search_select[stage-1][CANDIDATES-1:0];
     end
 
-    assign candidate = beam_table[index | 7'(STEP)];
+    assign search_busy[stage] = advance & token[38 + stage];
+    assign read_stage[stage] = beam_rindex[6-stage:0] == (7 - stage)'(STEP);
+
+    always_comb begin
+      candidate = '0;
+      for (int position = 0; position < CANDIDATES; position++) begin
+        if (search_busy[stage]) begin
+          select[position] = point_select[position];
+        end else begin
+          select[position] = beam_rindex == 7'((position << (7 - stage)) | STEP);
+        end
+        candidate = candidate | (beam_table[(position << (7 - stage)) | STEP] & {16{select[position]}});
+      end
+    end
+
+    assign search_candidate[stage] = candidate;
+    assign take = candidate <= el;
 
     icp_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((advance & token[38 + stage]) | rst),
+      .enable     (search_busy[stage] | rst),
       .test_enable(scan_en),
       .gated_clk  (search_clk)
     );
 
     always_ff @(posedge search_clk) begin
       el_value <= el;
-      if (candidate <= el) begin
+      if (take) begin
         index_value <= index | 7'(STEP);
         low_value <= candidate;
         high_value <= high;
@@ -452,6 +505,19 @@ module icp_proj (
     assign search_low[stage] = low_value;
     assign search_high[stage] = high_value;
     assign search_upper[stage] = upper_value;
+
+    if (stage < 6) begin : g_select
+      logic [2*CANDIDATES-1:0] select_value;
+
+      always_ff @(posedge search_clk) begin
+        for (int position = 0; position < CANDIDATES; position++) begin
+          select_value[2*position] <= point_select[position] & ~take;
+          select_value[2*position+1] <= point_select[position] & take;
+        end
+      end
+
+      assign search_select[stage] = 64'(select_value);
+    end
   end
 
   // nearest entry and output register, stage 45

@@ -1,6 +1,7 @@
 module icp_pt_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [63:0] s_pt_tdata,
   input  logic        s_pt_tdest,
   input  logic        s_pt_tvalid,
@@ -88,14 +89,14 @@ module icp_pt_in (
   assign queue_pop[0]  = q0_valid && q0_ready;
   assign queue_pop[1]  = q1_valid && q1_ready;
 
-  logic [1:0]        queue_valid;
-  logic [1:0][64:0]  queue_head;
+  logic [1:0] queue_valid;
+  logic [64:0] head0;
+  logic [49:0] head1;
 
-  for (genvar g = 0; g < 2; g++) begin : g_queue
-    logic [DEPTH-1:0][64:0] entry;
-    logic [2:0]             write_index;
-    logic [2:0]             read_index;
-    logic [3:0]             count;
+  for (genvar g = 0; g < 2; g++) begin : g_control
+    logic [2:0] write_index;
+    logic [2:0] read_index;
+    logic [3:0] count;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -117,22 +118,54 @@ module icp_pt_in (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (queue_push[g]) begin
-        entry[write_index] <= {main_last, main_data};
-      end
-    end
-
     assign queue_full[g]  = (count == 4'(DEPTH));
     assign queue_valid[g] = (count != 4'd0);
-    assign queue_head[g]  = entry[read_index];
   end
 
+  // Each entry has its own clock gate, opened only in the cycle that writes it, which saves the
+  // hold multiplexer of every storage bit.
+  logic [DEPTH-1:0][64:0] entry0;
+  logic [DEPTH-1:0][49:0] entry1;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [1:0] write_enable;
+    logic [1:0] entry_clk;
+    logic [64:0] data0;
+    logic [49:0] data1;
+
+    assign write_enable[0] = queue_push[0] && (g_control[0].write_index == 3'(k));
+    assign write_enable[1] = queue_push[1] && (g_control[1].write_index == 3'(k));
+
+    for (genvar g = 0; g < 2; g++) begin : g_gate
+      icp_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (write_enable[g] || rst),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk[g])
+      );
+    end
+
+    always_ff @(posedge entry_clk[0]) begin
+      data0 <= {main_last, main_data};
+    end
+
+    // the correspondence path takes no tag, so tdest 1 entries drop it
+    always_ff @(posedge entry_clk[1]) begin
+      data1 <= {main_last, main_data[48:0]};
+    end
+
+    assign entry0[k] = data0;
+    assign entry1[k] = data1;
+  end
+
+  assign head0 = entry0[g_control[0].read_index];
+  assign head1 = entry1[g_control[1].read_index];
+
   assign q0_valid = queue_valid[0];
-  assign q0_data  = queue_head[0][63:0];
-  assign q0_last  = queue_head[0][64];
+  assign q0_data  = head0[63:0];
+  assign q0_last  = head0[64];
   assign q1_valid = queue_valid[1];
-  assign q1_data  = queue_head[1][63:0];
-  assign q1_last  = queue_head[1][64];
+  assign q1_data  = {15'd0, head1[48:0]};
+  assign q1_last  = head1[49];
 
 endmodule

@@ -23,19 +23,33 @@ module icp_window #(
 
   localparam int ENGINE_BITS = (NUM_ENGINES > 1) ? $clog2(NUM_ENGINES) : 1;
 
-  // carry-save reduction of up to 26 rows to two
-  function automatic logic [1:0][47:0] reduce(input logic [25:0][47:0] rows, input int count);
-    logic [25:0][47:0] level;
-    logic [25:0][47:0] next;
+  // Datapath registers that load in one phase of the slot, or in every cycle the slot advances,
+  // sit behind a clock gate per stage instead of hold multiplexers.
+  localparam int STAGE_BEAT    = 0;
+  localparam int STAGE_SLICE   = 1;
+  localparam int STAGE_WRITE   = 2;
+  localparam int STAGE_WINDOW  = 3;
+  localparam int STAGE_HISTORY = 4;
+  localparam int STAGE_COV     = 5;
+  localparam int STAGE_ADVANCE = 8;
+  localparam int STAGES        = 9;
+
+  logic [STAGES-1:0] stage_enable;
+  logic [STAGES-1:0] stage_clk;
+
+  // carry-save reduction of up to 16 rows to two, modulo 2^38
+  function automatic logic [1:0][37:0] reduce(input logic [15:0][37:0] rows, input int count);
+    logic [15:0][37:0] level;
+    logic [15:0][37:0] next;
     int                size;
     int                groups;
     level = rows;
     size  = count;
-    for (int depth = 0; depth < 8; depth++) begin
+    for (int depth = 0; depth < 6; depth++) begin
       if (size > 2) begin
         next   = '0;
         groups = size / 3;
-        for (int g = 0; g < 8; g++) begin
+        for (int g = 0; g < 5; g++) begin
           if (g < groups) begin
             next[2*g]   = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
             next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2]) | (level[3*g+1] & level[3*g+2])) << 1;
@@ -53,18 +67,37 @@ module icp_window #(
     return level[1:0];
   endfunction
 
-  // partial products of a 16 x 16 signed multiply
-  function automatic logic [25:0][47:0] product_rows(input logic signed [15:0] a,
-                                                     input logic signed [15:0] b);
-    logic [25:0][47:0] rows;
-    logic [47:0]       a_wide;
-    rows   = '0;
-    a_wide = 48'(a);
-    for (int k = 0; k < 15; k++) begin
-      rows[k] = b[k] ? (a_wide << k) : '0;
+  // Radix-4 booth rows of a times b (or minus a times b), modulo 2^38, with the negation
+  // carries of every digit gathered in one more row. b has 2 * digits bits.
+  function automatic logic [15:0][37:0] booth_rows(input logic signed [19:0] a,
+                                                   input logic signed [19:0] b,
+                                                   input int digits,
+                                                   input logic negate);
+    logic [15:0][37:0] rows;
+    logic [37:0]       a_wide;
+    logic [37:0]       magnitude;
+    logic [37:0]       carries;
+    logic [20:0]       b_bits;
+    logic [2:0]        group;
+    logic              negative;
+    rows    = '0;
+    carries = '0;
+    a_wide  = 38'(a);
+    b_bits  = {b, 1'b0};
+    for (int j = 0; j < 10; j++) begin
+      if (j < digits) begin
+        group = b_bits[2*j +: 3];
+        case (group)
+          3'b001, 3'b010, 3'b101, 3'b110: magnitude = a_wide;
+          3'b011, 3'b100:                 magnitude = a_wide << 1;
+          default:                        magnitude = '0;
+        endcase
+        negative       = group[2] ^ negate;
+        rows[j]        = (magnitude ^ {38{negative}}) << (2 * j);
+        carries[2 * j] = negative;
+      end
     end
-    rows[15] = b[15] ? ~(a_wide << 15) : '0;
-    rows[16] = {47'd0, b[15]};
+    rows[digits] = carries;
     return rows;
   endfunction
 
@@ -154,8 +187,8 @@ module icp_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
+  always_ff @(posedge stage_clk[STAGE_BEAT]) begin
+    begin
       beat_real     <= !flushing;
       beat_point    <= q0_data;
       beat_point_ok <= !flushing && q0_data[48];
@@ -206,10 +239,8 @@ module icp_window #(
     .rdata (ram_rdata)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      ram_q <= ram_rdata;
-    end
+  always_ff @(posedge stage_clk[STAGE_ADVANCE]) begin
+    ram_q <= ram_rdata;
   end
 
   // products of one point per cycle: c at read, c-1 at write, c-2 at dispatch
@@ -218,7 +249,7 @@ module icp_window #(
   logic signed [15:0] mult_x;
   logic signed [15:0] mult_y;
   logic signed [15:0] mult_z;
-  logic [5:0][1:0][47:0] mult_q;
+  logic [5:0][1:0][33:0] mult_q;
   logic [2:0][15:0]   point_q;
   logic               point_ok_q;
 
@@ -239,23 +270,28 @@ module icp_window #(
     endcase
   end
 
+  // 16 x 16 product in carry-save form, modulo 2^34
+  function automatic logic [1:0][33:0] product(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic [1:0][37:0] pair;
+    pair = reduce(booth_rows(20'(a), 20'(b), 8, 1'b0), 9);
+    return {pair[1][33:0], pair[0][33:0]};
+  endfunction
+
   assign mult_x = mult_ok ? mult_point[15:0] : '0;
   assign mult_y = mult_ok ? mult_point[31:16] : '0;
   assign mult_z = mult_ok ? mult_point[47:32] : '0;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      mult_q[0]  <= reduce(product_rows(mult_x, mult_x), 17);
-      mult_q[1]  <= reduce(product_rows(mult_y, mult_y), 17);
-      mult_q[2]  <= reduce(product_rows(mult_z, mult_z), 17);
-      mult_q[3]  <= reduce(product_rows(mult_x, mult_y), 17);
-      mult_q[4]  <= reduce(product_rows(mult_x, mult_z), 17);
-      mult_q[5]  <= reduce(product_rows(mult_y, mult_z), 17);
-      point_q[0] <= mult_x;
-      point_q[1] <= mult_y;
-      point_q[2] <= mult_z;
-      point_ok_q <= mult_ok;
-    end
+  always_ff @(posedge stage_clk[STAGE_ADVANCE]) begin
+    mult_q[0]  <= product(mult_x, mult_x);
+    mult_q[1]  <= product(mult_y, mult_y);
+    mult_q[2]  <= product(mult_z, mult_z);
+    mult_q[3]  <= product(mult_x, mult_y);
+    mult_q[4]  <= product(mult_x, mult_z);
+    mult_q[5]  <= product(mult_y, mult_z);
+    point_q[0] <= mult_x;
+    point_q[1] <= mult_y;
+    point_q[2] <= mult_z;
+    point_ok_q <= mult_ok;
   end
 
   // slice sums over the three columns of one beam
@@ -270,20 +306,21 @@ module icp_window #(
   assign slice_init = (phase == PHASE_WRITE);
   assign slice_add  = (phase == PHASE_DISPATCH) || (phase == PHASE_START);
 
-  always_ff @(posedge clk) begin
-    if (advance && (slice_init || slice_add)) begin
+  always_ff @(posedge stage_clk[STAGE_SLICE]) begin
+    begin
       slice_count <= (slice_init ? 2'd0 : slice_count) + {1'b0, point_ok_q};
       for (int i = 0; i < 3; i++) begin
         slice_first[i] <= (slice_init ? 18'sd0 : slice_first[i]) + 18'(signed'(point_q[i]));
       end
       for (int i = 0; i < 6; i++) begin
-        slice_second[i] <= 34'((slice_init ? 48'd0 : 48'(slice_second[i])) + mult_q[i][0] + mult_q[i][1]);
+        slice_second[i] <= (slice_init ? 34'sd0 : slice_second[i]) + 34'(mult_q[i][0]) + 34'(mult_q[i][1]);
       end
     end
-    if (advance && phase == PHASE_WRITE) begin
-      slice_middle    <= ram_q;
-      slice_middle_ok <= ram_q[48] && beat_ge1;
-    end
+  end
+
+  always_ff @(posedge stage_clk[STAGE_WRITE]) begin
+    slice_middle    <= ram_q;
+    slice_middle_ok <= ram_q[48] && beat_ge1;
   end
 
   // slot stage 2, from the write phase to the next read phase
@@ -342,8 +379,8 @@ module icp_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_stage) begin
+  always_ff @(posedge stage_clk[STAGE_WINDOW]) begin
+    begin
       window_count <= 4'(history_count[0])
                     + (use_older ? 4'(history_count[1]) : 4'd0)
                     + (use_current ? 4'(slice_count) : 4'd0);
@@ -363,8 +400,10 @@ module icp_window #(
       window_column   <= info_column - (use_current ? 10'd1 : 10'd2);
       window_last     <= info_last;
     end
+  end
 
-    if (window_stage && info_valid) begin
+  always_ff @(posedge stage_clk[STAGE_HISTORY]) begin
+    begin
       history_count[1]     <= history_count[0];
       history_first[1]     <= history_first[0];
       history_second[1]    <= history_second[0];
@@ -382,7 +421,7 @@ module icp_window #(
   logic [1:0]              term_step;
   logic [1:0]              term_step_q;
   logic                    term_busy_q;
-  logic [1:0][1:0][47:0]   term_q;
+  logic [1:0][1:0][37:0]   term_q;
   logic signed [5:0][37:0] cov;
 
   always_comb begin
@@ -398,9 +437,8 @@ module icp_window #(
     logic signed [19:0] first_i;
     logic signed [19:0] first_j;
     logic signed [34:0] second;
-    logic [25:0][47:0]  rows;
-    logic [47:0]        first_i_wide;
-    logic [47:0]        second_wide;
+    logic [15:0][37:0]  rows;
+    logic [15:0][37:0]  cross_rows;
 
     always_comb begin
       case (term_step)
@@ -422,52 +460,39 @@ module icp_window #(
       endcase
     end
 
-    assign first_i_wide = 48'(first_i);
-    assign second_wide  = 48'(second);
+    // n S2 in four rows, minus S1i S1j in booth rows
+    assign cross_rows = booth_rows(first_i, first_j, 10, 1'b1);
 
     always_comb begin
       rows = '0;
       for (int k = 0; k < 4; k++) begin
-        rows[k] = window_count[k] ? (second_wide << k) : '0;
+        rows[k] = window_count[k] ? (38'(second) << k) : '0;
       end
-      for (int k = 0; k < 19; k++) begin
-        rows[4+k] = first_j[k] ? ~(first_i_wide << k) : '1;
+      for (int k = 0; k < 11; k++) begin
+        rows[4+k] = cross_rows[k];
       end
-      rows[23] = first_j[19] ? (first_i_wide << 19) : '0;
-      rows[24] = 48'd19;
     end
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        term_q[u] <= reduce(rows, 25);
-      end
+    always_ff @(posedge stage_clk[STAGE_ADVANCE]) begin
+      term_q[u] <= reduce(rows, 15);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      term_step_q <= term_step;
-      term_busy_q <= (phase != PHASE_READ);
-    end
+  always_ff @(posedge stage_clk[STAGE_ADVANCE]) begin
+    term_step_q <= term_step;
+    term_busy_q <= (phase != PHASE_READ);
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && term_busy_q) begin
-      case (term_step_q)
-        2'd0: begin
-          cov[0] <= 38'(term_q[0][0] + term_q[0][1]);
-          cov[1] <= 38'(term_q[1][0] + term_q[1][1]);
-        end
-        2'd1: begin
-          cov[2] <= 38'(term_q[0][0] + term_q[0][1]);
-          cov[3] <= 38'(term_q[1][0] + term_q[1][1]);
-        end
-        default: begin
-          cov[4] <= 38'(term_q[0][0] + term_q[0][1]);
-          cov[5] <= 38'(term_q[1][0] + term_q[1][1]);
-        end
-      endcase
+  for (genvar k = 0; k < 3; k++) begin : g_cov
+    logic signed [1:0][37:0] pair;
+
+    always_ff @(posedge stage_clk[STAGE_COV + k]) begin
+      pair[0] <= term_q[0][0] + term_q[0][1];
+      pair[1] <= term_q[1][0] + term_q[1][1];
     end
+
+    assign cov[2*k]   = pair[0];
+    assign cov[2*k+1] = pair[1];
   end
 
   // window meta follows the terms
@@ -486,8 +511,8 @@ module icp_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && phase == PHASE_WRITE) begin
+  always_ff @(posedge stage_clk[STAGE_WRITE]) begin
+    begin
       term_last   <= window_last;
       term_normal <= window_point_ok && window_count >= 4'd5;
       term_point  <= window_point;
@@ -512,10 +537,8 @@ module icp_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && phase == PHASE_READ) begin
-      shift <= shift_next;
-    end
+  always_ff @(posedge stage_clk[STAGE_WINDOW]) begin
+    shift <= shift_next;
   end
 
   // normalized terms for dispatch
@@ -540,8 +563,8 @@ module icp_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_stage) begin
+  always_ff @(posedge stage_clk[STAGE_WRITE]) begin
+    begin
       job_last   <= term_last;
       job_normal <= term_normal;
       job_point  <= term_point;
@@ -558,17 +581,15 @@ module icp_window #(
     .gated_clk  (gated_clk)
   );
 
-  // round(c, s) as ((c >> (s - 1)) + 1) >> 1, and c itself for s = 0
+  // round(c, s) as ((2c >> s) + 1) >> 1, which is c itself for s = 0
   function automatic logic signed [25:0] normalize(input logic signed [37:0] term,
                                                    input logic [4:0] amount);
-    logic signed [37:0] scaled;
-    logic signed [38:0] rounded;
-    if (amount == 5'd0) begin
-      scaled = {term[36:0], 1'b0};
-    end else begin
-      scaled = term >>> (amount - 5'd1);
-    end
-    rounded = 39'(scaled) + 39'sd1;
+    logic signed [38:0] doubled;
+    logic [26:0]        scaled;
+    logic [26:0]        rounded;
+    doubled = {term, 1'b0};
+    scaled  = 27'(doubled >>> amount);
+    rounded = scaled + 27'd1;
     return rounded[26:1];
   endfunction
 
@@ -620,6 +641,27 @@ module icp_window #(
     for (int e = 0; e < NUM_ENGINES; e++) begin
       job_load[e] = (dispatch && (engine == ENGINE_BITS'(e))) || dispatch_q[e];
     end
+  end
+
+  // stage clock gates
+  assign stage_enable[STAGE_BEAT]    = start;
+  assign stage_enable[STAGE_SLICE]   = advance && (slice_init || slice_add);
+  assign stage_enable[STAGE_WRITE]   = advance && (phase == PHASE_WRITE);
+  assign stage_enable[STAGE_WINDOW]  = window_stage;
+  assign stage_enable[STAGE_HISTORY] = window_stage && info_valid;
+  assign stage_enable[STAGE_ADVANCE] = advance;
+
+  for (genvar k = 0; k < 3; k++) begin : g_cov_enable
+    assign stage_enable[STAGE_COV + k] = advance && term_busy_q && (term_step_q == 2'(k));
+  end
+
+  for (genvar g = 0; g < STAGES; g++) begin : g_stage_gate
+    icp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (stage_enable[g] || rst),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clk[g])
+    );
   end
 
 endmodule

@@ -82,6 +82,7 @@ module subotica_icp #(
   icp_pt_in u_pt_in (
     .clk        (clk_core),
     .rst        (rst_core),
+    .scan_en    (scan_en),
     .s_pt_tdata (s_pt_tdata),
     .s_pt_tdest (s_pt_tdest),
     .s_pt_tvalid(s_pt_tvalid),
@@ -155,6 +156,7 @@ module subotica_icp #(
   ) u_collect (
     .clk         (clk_core),
     .rst         (rst_core),
+    .scan_en     (scan_en),
     .meta_valid  (meta_valid),
     .meta_ready  (meta_ready),
     .meta_point  (meta_point),
