@@ -103,7 +103,7 @@ module icp_collect #(
   assign head_normal = head[81];
   assign head_last   = head[82];
 
-  // The head stays in the queue until its word is loaded into the output register. A normal takes
+  // The head stays in the queue until its word is handed to the output stage. A normal takes
   // its engine result, then five cycles for the dot product with the point: radix-4 digits of the
   // three normal terms, most significant first, accumulated by Horner's rule.
   typedef enum logic [1:0] {
@@ -117,14 +117,13 @@ module icp_collect #(
   logic [ENGINE_BITS-1:0] engine;
   logic                   take;
   logic                   take_result;
-  logic                   out_load;
+  logic                   skid_valid;
   logic signed [2:0][9:0] normal;
   logic [27:0]            dot;
 
   assign take        = (state == WAIT) && head_valid && (!head_normal || result_valid[engine]);
   assign take_result = take && head_normal;
-  assign out_load    = !m_nrm_tvalid || m_nrm_tready;
-  assign pop         = (state == EMIT) && out_load;
+  assign pop         = (state == EMIT) && !skid_valid;
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -159,7 +158,7 @@ module icp_collect #(
           end
         end
         default: begin
-          if (out_load) begin
+          if (pop) begin
             state <= WAIT;
           end
         end
@@ -216,7 +215,6 @@ module icp_collect #(
   // orientation toward the sensor and the pixel word
   logic                   facing_away;
   logic signed [2:0][9:0] oriented;
-  logic                   out_clk;
 
   assign facing_away = !dot[27] && (dot != 28'd0);
 
@@ -226,32 +224,54 @@ module icp_collect #(
     end
   end
 
+  // output skid buffer
+  logic [112:0] word;
+  logic [112:0] skid_word;
+  logic         skid_clk;
+  logic         port_load;
+
+  assign word = {head_last,
+                 head_point[63:49],
+                 head_column,
+                 head_beam,
+                 head_normal,
+                 head_point[48],
+                 oriented[2],
+                 oriented[1],
+                 oriented[0],
+                 head_point[47:0]};
+
+  // m_nrm_tready only steers the port registers, which stay on the free-running clock. The queue
+  // and the clock gates follow the skid state alone, to keep the port input off any gate enable.
+  assign port_load = !m_nrm_tvalid || m_nrm_tready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       m_nrm_tvalid <= 1'b0;
-    end else if (out_load) begin
-      m_nrm_tvalid <= (state == EMIT);
+      skid_valid   <= 1'b0;
+    end else begin
+      if (port_load) begin
+        m_nrm_tvalid <= skid_valid || pop;
+      end
+      skid_valid <= !port_load && (skid_valid || pop);
     end
   end
 
-  icp_clock_gate u_out_gate (
+  icp_clock_gate u_skid_gate (
     .clk        (clk),
     .enable     (pop || rst),
     .test_enable(scan_en),
-    .gated_clk  (out_clk)
+    .gated_clk  (skid_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    m_nrm_tlast        <= head_last;
-    m_nrm_tdata[111:0] <= {head_point[63:49],
-                           head_column,
-                           head_beam,
-                           head_normal,
-                           head_point[48],
-                           oriented[2],
-                           oriented[1],
-                           oriented[0],
-                           head_point[47:0]};
+  always_ff @(posedge skid_clk) begin
+    skid_word <= word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      {m_nrm_tlast, m_nrm_tdata[111:0]} <= skid_valid ? skid_word : word;
+    end
   end
 
   assign m_nrm_tdata[127:112] = '0;
