@@ -212,7 +212,10 @@ After the ninth rotation the engine selects the column k of V whose diagonal
 term a_kk is smallest, the lowest index on a tie, and hands the three terms
 v_0k, v_1k, v_2k to ``u_collect``. A job occupies the engine for 156 cycles:
 one load cycle, nine rotations of 17 cycles and two cycles of selection and
-hand-off.
+hand-off. The RTL overlaps each rotation's load with its first
+micro-rotation, which is exact because X - (X >> 0) = 0, and scales the
+eigenvector columns one cycle late on three shared scalers. The results are
+those of the sequence above.
 
 Orientation and rounding
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +252,9 @@ Projection
    angle grows by ATAN_i, else x -= y >> i, y += x >> i and the angle falls
    by ATAN_i (both updates use the x and y from before the step). The angle is
    kept modulo 2^16. The table ATAN_i = round(atan(2^-i) 65536 / 2π) is 8192,
-   4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+   4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. Each
+   CORDIC is folded onto four step units that run four steps each, one per
+   cycle, which keeps one point every four cycles.
 3. The column is c = ((az + 32) >> 6) mod 1,024, the azimuth rounded to the
    nearest of 1,024 columns, since a column's azimuth is its centre.
 4. Elevation: the final x of the azimuth CORDIC is K r_xy. The vectoring pair

@@ -2,9 +2,9 @@ include = "signoff/subotica_icp.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/subotica_icp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/subotica_icp/base/6_final.odb"
-gds = "build/flow/results/asap7/subotica_icp/base/6_final.gds"
+synth = "build/subotica_icp/results/asap7/subotica_icp/base/1_2_yosys.v"
+odb = "build/subotica_icp/results/asap7/subotica_icp/base/6_final.odb"
+gds = "build/subotica_icp/results/asap7/subotica_icp/base/6_final.gds"
 
 [[mode]]
 name = "func"

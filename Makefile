@@ -1,0 +1,125 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS ?= 8
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+BUILD := build/subotica_icp
+KEYS := $(BUILD)/keys
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/asap7/subotica_icp/base
+VIEWS := $(BUILD)/views
+
+# The platform sets DONT_USE_CELLS after the design's configuration, so the
+# list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(BUILD)) \
+	NUM_CORES=$(THREADS) \
+	VERILOG_FILES="$(abspath $(RTL))"
+
+SYNTH_INPUTS := $(RTL)
+FLOORPLAN_INPUTS := flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl flow/post_pdn.tcl flow/scan.tcl \
+	constraints/func.sdc constraints/common.sdc
+PLACE_INPUTS := flow/post_global_place_skip_io.tcl flow/post_detail_place.tcl flow/scan.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc constraints/common.sdc
+ROUTE_INPUTS :=
+FINAL_INPUTS :=
+VIEWS_INPUTS := flow/views.tcl constraints/func.sdc constraints/common.sdc
+
+# flow/config.mk is arranged by stage, so each stage hashes it only up to the
+# heading of the stage after it.
+CONFIG_END_synth := \# floorplan
+CONFIG_END_floorplan := \# placement
+CONFIG_END_place := \# clock tree
+
+.PHONY: all synth floorplan place cts route final views clean check_flow check_floorplan FORCE
+
+all: views
+
+synth: $(STAMPS)/synth
+floorplan: $(STAMPS)/floorplan
+place: $(STAMPS)/place
+cts: $(STAMPS)/cts
+route: $(STAMPS)/route
+final: $(STAMPS)/final
+views: $(STAMPS)/views
+
+# content keys
+# A key file is rewritten only when the hash of its stage's inputs changes, so
+# a stage reruns when its own inputs or an earlier stage change, never on a
+# date alone.
+$(KEYS)/synth.key: FORCE
+$(KEYS)/floorplan.key: FORCE
+$(KEYS)/place.key: FORCE
+$(KEYS)/cts.key: FORCE
+$(KEYS)/route.key: FORCE
+$(KEYS)/final.key: FORCE
+$(KEYS)/views.key: FORCE
+
+$(KEYS)/%.key:
+	@mkdir -p $(@D)
+	@{ awk -v end='$(CONFIG_END_$*)' 'end != "" && index($$0, end) == 1 {exit} {print}' flow/config.mk; \
+	  cat /dev/null $(INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
+INPUTS_views = $(VIEWS_INPUTS)
+
+# stages
+$(STAMPS)/synth: $(KEYS)/synth.key
+	@mkdir -p $(@D)
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# The constraints are read from here on, so an edit reruns the flow from the
+# floorplan, not from synthesis.
+$(STAMPS)/floorplan: $(KEYS)/floorplan.key $(STAMPS)/synth
+	cp constraints/func.sdc $(RESULTS)/1_synth.sdc
+	$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --output $(BUILD)/floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+	touch $@
+
+$(STAMPS)/place: $(KEYS)/place.key $(STAMPS)/floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
+	touch $@
+
+$(STAMPS)/cts: $(KEYS)/cts.key $(STAMPS)/place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	touch $@
+
+$(STAMPS)/route: $(KEYS)/route.key $(STAMPS)/cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
+	touch $@
+
+$(STAMPS)/final: $(KEYS)/final.key $(STAMPS)/route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-klayout_tech do-klayout do-gds-merged
+	cp $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
+	touch $@
+
+# hand-off views, one session for each Liberty corner
+$(STAMPS)/views: $(KEYS)/views.key $(STAMPS)/final
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/subotica_icp.gds
+	VIEW=abstract RESULTS=$(RESULTS) VIEWS=$(VIEWS) openroad -no_splash -exit flow/views.tcl
+	VIEW=slow RESULTS=$(RESULTS) VIEWS=$(VIEWS) openroad -no_splash -exit flow/views.tcl
+	VIEW=fast RESULTS=$(RESULTS) VIEWS=$(VIEWS) openroad -no_splash -exit flow/views.tcl
+	touch $@
+
+# checks
+check_flow: $(STAMPS)/place
+	$(PYTHON) scripts/check_flow.py --build $(BUILD)
+
+check_floorplan: $(STAMPS)/place
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,81 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = subotica_icp
+export DESIGN_NICKNAME = subotica_icp
+export PLATFORM = asap7
+export NUM_CORES ?= 8
+
+# design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PROJECT_SDC = $(SDC_FILE)
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# libraries and corners
+# LVT comes first, so it gives the flip-flops, tie cells and clock buffers.
+# SLVT is kept out of synthesis by the Makefile and left to timing repair,
+# since the block may have at most 28% SLVT cells.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# The stock adder map (FAx1, HAxp5) and the speed script leave wide adds and
+# multipliers too slow for 888.8 ps at the slow corner. Adds are left to ABC,
+# whose area script maps with delay targets, buffering and sizing.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+# Booth multipliers in place of the flow's Kogge-Stone map for every adder,
+# which took the block from 192,801 to 156,432 cells with the same RTL.
+export SYNTH_OPERATIONS_ARGS = -booth
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# floorplan
+# The outline and the macro, pin and track scripts come from flow/floorplan.py.
+export FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/outline.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+# Rows stop 1 um short of a macro's sides and four rows below it, which
+# leaves the M4 pin escapes free and 12 um of tapped rows in a 14 um channel.
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+# Standard cells fill about 40% of the core beside the macros. A target
+# density of 0.58 keeps each unit compact and still leaves room for the
+# buffers that repair and the clock tree add.
+export PLACE_DENSITY = 0.58
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# Timing repair runs in the hook, once the port budgets have been set again
+# against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Hold is repaired to 15 ps, which covers the change from placement estimates
+# to extracted parasitics and the 4 to 6 ps that flat timing at the top level
+# loses inside a block.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# reports
+# The stock metrics cost about half a minute a stage and are not read.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/scan.tcl
+scan_replace_flops

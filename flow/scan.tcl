@@ -1,0 +1,193 @@
+proc scan_replace_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> edge size flavor]} {
+      if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+        error "[$inst getName] ($master) has no scan twin"
+      }
+      continue
+    }
+    set twin [$db findMaster SDF${edge}x${size}_${flavor}]
+    if {$twin eq "NULL"} {
+      error "no scan twin for [$inst getName] ($master)"
+    }
+    lappend swaps $inst $twin
+  }
+
+  # The scan twin has two more pins, which swapMaster refuses, so the
+  # flip-flop is created again under its own name.
+  foreach {inst twin} $swaps {
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      [$flop findITerm $pin] connect $net
+    }
+    incr count
+  }
+  puts "scan: $count flip-flops swapped to scan flip-flops"
+}
+
+# the clock port that reaches a clock pin, through clock gates and buffers
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "clock of [[$iterm getInst] getName] does not come from a port"
+}
+
+proc scan_stitch_chains {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set core_chains 15
+
+  # flip-flops by clock
+  set core_flops {}
+  set cfg_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set entry [list $inst $x $y]
+    switch [scan_clock_port [$inst findITerm CLK]] {
+      clk_core { lappend core_flops $entry }
+      clk_cfg { lappend cfg_flops $entry }
+      default { error "[$inst getName] is on an unknown clock" }
+    }
+  }
+
+  # chains by location
+  # Each core chain takes one horizontal band of flip-flops, runs east along its
+  # upper half and back west along its lower half, so both ends are near the
+  # scan ports on the west edge. clk_cfg has chain 15 to itself.
+  set core_flops [lsort -real -index 2 $core_flops]
+  set total [llength $core_flops]
+  set chains {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set band [lrange $core_flops [expr {$chain * $total / $core_chains}] \
+      [expr {($chain + 1) * $total / $core_chains - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set lower [lsort -real -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set upper [lsort -real -index 1 [lrange $band $half end]]
+    lappend chains [concat $upper $lower]
+  }
+  lappend chains [lsort -real -index 2 [lsort -real -index 1 $cfg_flops]]
+
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set test_mode [[$block findBTerm test_mode] getNet]
+  set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+  set chain 0
+  foreach flops $chains {
+    if {[llength $flops] == 0} {
+      error "scan chain $chain is empty"
+    }
+
+    # A synchronizer's first stage may be metastable, so it never drives a
+    # scan output: move it ahead of the last flip-flop that is not one.
+    set last [expr {[llength $flops] - 1}]
+    if {[regexp {(^|[./])stage1\M} [[lindex $flops $last 0] getName]]} {
+      for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
+        if {![regexp {(^|[./])stage1\M} [[lindex $flops $k 0] getName]]} break
+      }
+      if {$k < 0} {
+        error "scan chain $chain holds only synchronizer first stages"
+      }
+      set moved [lindex $flops $last]
+      lset flops $last [lindex $flops $k]
+      lset flops $k $moved
+    }
+
+    # scan_in, then QN to SI along the chain
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    set link 0
+    foreach entry $flops {
+      set inst [lindex $entry 0]
+      [$inst findITerm SE] connect $scan_en
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_${chain}_$link"]
+        $output connect $net
+      }
+      incr link
+    }
+
+    # scan_out, low unless test_mode is set
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    if {$old ne "NULL"} {
+      $scan_out disconnect
+      scan_remove_dead_ties $old
+    }
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    $scan_out connect $out_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $out_net
+    lassign [lrange [lindex $flops end] 1 2] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "scan: chain $chain has [llength $flops] flip-flops, ends at [[lindex $flops end 0] getName]"
+    incr chain
+  }
+}
+
+# a tie cell left without loads once scan_out is rewired
+proc scan_remove_dead_ties {net} {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach tie $ties {
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  odb::dbNet_destroy $net
+}
