@@ -35,7 +35,7 @@ CONFIG_END_synth := \# floorplan
 CONFIG_END_floorplan := \# placement
 CONFIG_END_place := \# clock tree
 
-.PHONY: all synth floorplan place cts route final views clean check_flow check_floorplan FORCE
+.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing FORCE
 
 all: views
 
@@ -91,6 +91,13 @@ $(STAMPS)/place: $(KEYS)/place.key $(STAMPS)/floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 	touch $@
 
+# global placement alone, for CI
+place_gp: $(STAMPS)/place_gp
+
+$(STAMPS)/place_gp: $(KEYS)/place.key $(STAMPS)/floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
 $(STAMPS)/cts: $(KEYS)/cts.key $(STAMPS)/place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 	touch $@
@@ -123,3 +130,33 @@ check_floorplan: $(STAMPS)/place
 
 clean:
 	rm -rf $(BUILD)
+
+# model and bench
+test:
+	$(PYTHON) -m pytest -q model
+	signoff run signoff/subotica_icp.toml --only lock,design,bench --out build/signoff/test
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# placed timing by unit, and the micro-rotation loop of each engine
+TIMING_DB ?= $(RESULTS)/3_place.odb
+
+timing:
+	DB=$(TIMING_DB) OUT=$(BUILD)/timing openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing.log 2>&1
+	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing --loop
+
+# the test command: the function checks run beside the flow through global placement
+ci:
+	@mkdir -p $(BUILD)
+	$(PYTHON) -m pytest -q model
+	set -e; \
+	signoff run signoff/subotica_icp.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci \
+	  > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory place_gp; \
+	$(PYTHON) scripts/check_flow.py --build $(BUILD) --database 3_3_place_gp.odb --through 3_3_place_gp; \
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --placed 3_3_place_gp.odb; \
+	signoff run signoff/subotica_icp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early; \
+	status=0; wait $$function || status=$$?; \
+	cat $(BUILD)/ci_function.log; \
+	exit $$status

@@ -56,7 +56,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 24,
+    "seconds": 36,
     "plusargs": [
       "+test=workload",
       "+test=normals",
@@ -68,7 +68,8 @@
       "+test=gaps +seed=2",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=regs"
+      "+test=regs",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

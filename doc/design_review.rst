@@ -136,4 +136,5 @@ and the test or run that covers it. Model tests are in
        a wrapped X and a normal 90 degrees wrong.
      - high
      - Normalize on the trace, so that no eigenvalue exceeds full scale.
-     - model test of the narrow patch
+     - model test of the narrow patch; bench ``edges`` (windows whose trace
+       sits just above a power of two)

@@ -456,8 +456,222 @@ def case_saturation(table):
     return case
 
 
+# edge cases
+
+CORNERS = (0, 2, 6, 8)
+QR_TRIGGERS = frozenset(value * pow(model.KI, -1, 1 << 16) % (1 << 16) for value in range((1 << 15) - 16, 1 << 15))
+
+
+def x_window(centre, offsets):
+    """Window points in beam-major order with the centre and the four
+    corners valid, so that no neighbouring window gives a normal."""
+    points = [(0, 0, 0)] * 9
+    valid = [False] * 9
+    points[4] = tuple(centre)
+    valid[4] = True
+    for index, offset in zip(CORNERS, offsets):
+        points[index] = tuple(value + delta for value, delta in zip(centre, offset))
+        valid[index] = True
+    return points, valid
+
+
+def normal_of(points, valid, shift=None, qr_offset=0):
+    c6, _ = model.window_covariance(points, valid)
+    if shift is None:
+        shift = model.normalize_shift(c6)
+    a6 = tuple(model.round_shift(term, shift) for term in c6)
+    return model.orient(engine_with_qr_offset(a6, qr_offset), points[4])
+
+
+def engine_with_qr_offset(a6, offset, rotations=9):
+    """model.engine with offset added to w KI before a_qr is rounded. Given
+    fewer than nine rotations, runs only those, on the matrix alone, and
+    tells whether w KI of one of them lies within 16 below a rounding point."""
+    a = model._full_matrix(a6)
+    v = [[model.V_ONE if row == col else 0 for col in range(3)] for row in range(3)]
+    for index, (p, q) in enumerate(model.PAIRS * model.SWEEPS):
+        if index == rotations:
+            return False
+        r = 3 - p - q
+        x = a[p][p] - a[q][q]
+        y = 2 * a[p][q]
+        total = a[p][p] + a[q][q]
+        neg = x < 0
+        if neg:
+            x, y = -x, -y
+        u, w = a[p][r], a[q][r]
+        vp = [v[k][p] for k in range(3)]
+        vq = [v[k][q] for k in range(3)]
+        for i in range(model.MICRO_STEPS):
+            d = -1 if y >= 0 else 1
+            x, y = x - (x >> (2 * i)) - 2 * d * (y >> i), y - (y >> (2 * i)) + 2 * d * (x >> i)
+            u, w = u - d * (w >> i), w + d * (u >> i)
+            if rotations == 9:
+                for k in range(3):
+                    vp[k], vq[k] = vp[k] - d * (vq[k] >> i), vq[k] + d * (vp[k] >> i)
+        if rotations < 9 and w % (1 << 16) in QR_TRIGGERS:
+            return True
+        difference = model.round_shift(x * model.KI2, 16)
+        if neg:
+            difference = -difference
+        a[p][p] = model.round_shift(total + difference, 1)
+        a[q][q] = total - a[p][p]
+        a[p][q] = a[q][p] = 0
+        a[p][r] = a[r][p] = model.round_shift(u * model.KI, 16)
+        a[q][r] = a[r][q] = model.round_shift(w * model.KI + offset, 16)
+        for k in range(3):
+            v[k][p] = model.round_shift(vp[k] * model.KI, 16)
+            v[k][q] = model.round_shift(vq[k] * model.KI, 16)
+    k = model.select_column((a[0][0], a[1][1], a[2][2]))
+    return (v[0][k], v[1][k], v[2][k])
+
+
+def qr_window(rng):
+    """A window along a line whose normal changes when w KI, in one of the
+    first two rotations, is rounded 16 higher, which adds one to a_qr."""
+    while True:
+        centre = [rng.randint(-12000, 12000) for _ in range(3)]
+        axis = [rng.gauss(0.0, 1.0) for _ in range(3)]
+        spread = rng.choice((300, 1000, 3000))
+        offsets = []
+        for _ in CORNERS:
+            along = rng.uniform(-spread, spread)
+            offsets.append([math.floor(along * value + 0.5) + rng.randint(-1, 1) for value in axis])
+        # nudge one coordinate of the first corner
+        for delta in range(-32, 33):
+            offsets[0][delta % 3] += delta
+            points, valid = x_window(centre, offsets)
+            c6, _ = model.window_covariance(points, valid)
+            if engine_with_qr_offset(model.normalize(c6), 16, rotations=2):
+                assert normal_of(points, valid) == model.window_normal(points, valid)
+                if normal_of(points, valid, qr_offset=16) != normal_of(points, valid):
+                    return points, valid
+            offsets[0][delta % 3] -= delta
+
+
+def trace_window(rng, bits):
+    """A window along x whose trace lies in [2^bits, 2^bits + 16) with bit
+    4 of c00 set, and whose normal changes with one shift less."""
+    target = 1 << bits
+    spread = math.floor(2 ** ((bits - 3) / 2))
+    while True:
+        centre = [rng.randint(-12000, 12000) for _ in range(3)]
+        offsets = [[rng.randint(-spread, spread), rng.randint(-3, 3), rng.randint(-3, 3)] for _ in range(3)]
+        offsets.append([0, 0, 0])
+        c6, _ = model.window_covariance(*x_window(centre, offsets))
+
+        # the last corner's x brings the trace to just below the target
+        sums = [sum(offset[axis] for offset in offsets) for axis in range(3)]
+        need = target - 1000 - sum(c6[:3])
+        if need < 0:
+            continue
+        root = math.floor((2 * sums[0] + math.sqrt(4 * sums[0] ** 2 + 16 * need)) / 8)
+        for x in range(root - 2, root + 3):
+            offsets[3] = [x, 0, 0]
+            c6, _ = model.window_covariance(*x_window(centre, offsets))
+            base = sum(c6[:3])
+            if not (c6[0] >> 4) & 1 or not 0 < target - base < 2304:
+                continue
+
+            # then its y and z, which leave c00 alone, bring it into range
+            for y in range(-24, 25):
+                for z in range(-24, 25):
+                    trace = base + 4 * (y * y + z * z) - 2 * (sums[1] * y + sums[2] * z)
+                    if not target <= trace < target + 16:
+                        continue
+                    offsets[3] = [x, y, z]
+                    points, valid = x_window(centre, offsets)
+                    if normal_of(points, valid) != normal_of(points, valid, shift=bits - 22):
+                        return points, valid
+            offsets[3] = [x, 0, 0]
+
+
+def edge_frame(rng, windows):
+    """A 3-column frame with the windows centred on column 1, every fourth
+    beam, and no other valid pixel."""
+    frame = {}
+    for index, (points, valid) in enumerate(windows):
+        centre_beam = 1 + 4 * index
+        for position in range(9):
+            if valid[position]:
+                beam = centre_beam + position // 3 - 1
+                column = position % 3
+                frame[(beam, column)] = points[position]
+    words = []
+    for column in range(3):
+        for beam in range(model.BEAMS):
+            tag = column * model.BEAMS + beam
+            if (beam, column) in frame:
+                words.append(model.pack_point(*frame[(beam, column)], True, tag))
+            else:
+                words.append(no_return(rng, tag))
+    return words
+
+
+def sums_of_three_squares(rng, total, count):
+    """count distinct (x, y, z) with x^2 + y^2 + z^2 = total."""
+    found = set()
+    while len(found) < count:
+        x = rng.randint(0, math.isqrt(total))
+        rest = total - x * x
+        for z in range(math.isqrt(rest // 2), math.isqrt(rest) + 1):
+            y = math.isqrt(rest - z * z)
+            if y * y == rest - z * z:
+                found.add((x, y, z))
+    return sorted(found)
+
+
+def gate_pass(rng, table, gate, yaw_columns):
+    """128 points that each find a pixel at a squared distance of exactly
+    gate, with the components in any order and sign."""
+    columns = [(yaw_columns - 1 + index) % model.COLUMNS for index in range(3)]
+    pixels = background(rng, columns)
+    distances = sums_of_three_squares(rng, gate, 48)
+    rotation = [16384, 0, 0, 0, 16384, 0, 0, 0, 16384]
+    translation = [0, 0, 0]
+    used = set()
+    points = []
+    while len(points) < 128:
+        azimuth = 2 * math.pi * (yaw_columns + rng.uniform(-1.4, 1.4)) / model.COLUMNS
+        elevation = to_radians(table[rng.randint(4, 123)])
+        distance = rng.uniform(3.0, 30.0) * METRE
+        xyz = [math.floor(distance * value + 0.5) for value in
+               (math.cos(elevation) * math.cos(azimuth), math.cos(elevation) * math.sin(azimuth), math.sin(elevation))]
+        q, column, beam = model.project(xyz, rotation, translation, table)
+        offset = list(rng.choice(distances))
+        rng.shuffle(offset)
+        offset = [value if rng.random() < 0.5 else -value for value in offset]
+        r = [q[axis] - offset[axis] for axis in range(3)]
+        if (beam, column) in used or (beam, column) not in pixels or max(abs(value) for value in r) > 32767:
+            continue
+        used.add((beam, column))
+        normal = [rng.randint(-511, 511) for _ in range(3)]
+        pixels[(beam, column)] = model.pack_pixel(r, normal, True, beam, column, len(points))
+        points.append((len(points) == 127, 1, model.pack_point(*xyz, True, len(points))))
+    return pass_writes(rotation, translation, gate, yaw_columns), points, pixel_beats(pixels, columns)
+
+
+def case_edges(table):
+    rng = random.Random(108)
+
+    # every third window goes to engine 2 of three
+    windows = []
+    for index in range(18):
+        if index % 3 == 2:
+            windows.append(qr_window(rng))
+        else:
+            windows.append(trace_window(rng, (22, 23, 25, 28)[index % 4]))
+    words = edge_frame(rng, windows)
+    case = Case("edges", table)
+    case.add([], frame_beats(words, 0), [], False)
+
+    for gate, yaw_columns in ((39989, 300), (1040405, 301), (268435459, 812)):
+        case.add(*gate_pass(rng, table, gate, yaw_columns), True)
+    return case
+
+
 CASES = (case_normals, case_self_match, case_yaw_wrap, case_two_passes,
-         case_saturation, case_gaps, case_workload)
+         case_saturation, case_gaps, case_workload, case_edges)
 
 
 def main():

@@ -114,6 +114,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/subotica_icp")
     parser.add_argument("--database", default="3_place.odb")
+    parser.add_argument("--through", default=STAGE_LOGS[-1], choices=STAGE_LOGS,
+                        help="the last stage whose log is read")
     args = parser.parse_args()
     results = os.path.join(args.build, "results", "asap7", "subotica_icp", "base")
     logs = os.path.join(args.build, "logs", "asap7", "subotica_icp", "base")
@@ -124,7 +126,7 @@ def main():
         failures.append(message)
 
     # the flow's own logs
-    for stage in STAGE_LOGS:
+    for stage in STAGE_LOGS[:STAGE_LOGS.index(args.through) + 1]:
         path = os.path.join(logs, stage + ".log")
         if not os.path.exists(path):
             fail(f"missing report {path}")

@@ -1494,7 +1494,7 @@ module subotica_icp_tb;
     read_engines();
 
     case (test_name)
-      "workload", "normals", "self_match", "yaw_wrap", "saturation", "two_passes", "gaps": begin
+      "workload", "normals", "self_match", "yaw_wrap", "saturation", "two_passes", "gaps", "edges": begin
         stray_last = test_name == "normals";
         run_case(test_name, test_name == "gaps", test_name == "two_passes", test_name == "workload");
         if (test_name == "workload") report_workload();

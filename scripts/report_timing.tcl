@@ -1,0 +1,68 @@
+# env: DB (placed or routed .odb), OUT (folder), SPEF (optional, else placement parasitics),
+#      CORNER (SS or FF, default SS), MODE (func or shift, default func)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set out $::env(OUT)
+file mkdir $out
+
+# libraries of one corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach group {AO INVBUF OA SIMPLE} {
+  foreach flavor {LVT SLVT} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] 0]
+  }
+}
+foreach flavor {LVT SLVT} {
+  read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_*.lib*] 0]
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+read_db $::env(DB)
+source constraints/$mode.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# block summary
+set summary [open $out/summary.txt w]
+puts $summary "corner $corner"
+puts $summary "mode $mode"
+puts $summary "wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]]"
+puts $summary "tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]"
+puts $summary "hold_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
+close $summary
+
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -format end -slack_max 0 -digits 1 > $out/endpoints.txt
+report_checks -path_delay max -group_path_count 10 -digits 1 -fields {fanout cap slew} \
+  -format full > $out/worst.txt
+
+# micro-rotation loop of each engine: X and Y registers back to themselves
+set loop [open $out/loop.txt w]
+set engines {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^g_engine\[(\d+)\]\.u_engine\.(x|y)\[\d+\]\$} $name -> engine]} {
+    dict lappend engines $engine $name
+  }
+}
+if {[dict size $engines] == 0} {
+  puts $loop "error no_loop_registers"
+}
+foreach engine [lsort -integer [dict keys $engines]] {
+  set cells [get_cells [dict get $engines $engine]]
+  set path [find_timing_paths -from $cells -to $cells -path_delay max -group_path_count 1]
+  if {[llength $path] == 0} {
+    puts $loop "engine $engine no_path"
+  } else {
+    puts $loop "engine $engine slack_ps [format %.1f [get_property [lindex $path 0] slack]] registers [llength [dict get $engines $engine]]"
+  }
+}
+close $loop
+report_checks -path_delay max -digits 1 -format full \
+  -from [get_cells -quiet {g_engine[0].u_engine.y*}] \
+  -to [get_cells -quiet {g_engine[0].u_engine.x*}] > $out/loop_path.txt
