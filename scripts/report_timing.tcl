@@ -38,7 +38,7 @@ close $summary
 
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
   -format end -slack_max 0 -digits 1 > $out/endpoints.txt
-report_checks -path_delay max -group_path_count 10 -digits 1 -fields {fanout cap slew} \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 -fields {fanout cap slew} \
   -format full > $out/worst.txt
 
 # micro-rotation loop of each engine: X and Y registers back to themselves

@@ -1,0 +1,68 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in the functional mode, with 27 ps uncertainty, 5%
+derates on cells and nets, 10% on the macros, ideal clocks and placement
+parasitics, from ``make timing`` (``scripts/report_timing.tcl``). Area is the
+standard-cell area without the 4,916 um2 of the macros. The records named in
+the last column give the diagnosis and the change that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - S1
+     - 0ec6466
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 192,801
+     - 26,832
+     - ``synthesis_size.rst``
+   * - P1
+     - 0ec6466
+     - detailed placement
+     - -150.0
+     - -224.9
+     - not run
+     - 0.10
+     - not run
+     - 217,646
+     - 29,860
+     - ``placement_timing.rst``
+   * - S4
+     - b589781
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 124,305
+     - 20,511
+     - ``synthesis_size.rst``
+   * - P2
+     - b589781
+     - detailed placement
+     - -50.6
+     - -12.5
+     - 15.4
+     - 0.10
+     - not run
+     - 132,244
+     - 17,588
+     - ``placement_timing.rst``
