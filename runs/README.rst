@@ -60,9 +60,20 @@ the last column give the diagnosis and the change that followed.
      - detailed placement
      - -50.6
      - -12.5
-     - 15.4
+     - 15.4 (SS, ideal)
      - 0.10
      - not run
      - 132,244
      - 17,588
+     - ``placement_timing.rst``
+   * - P3
+     - c0fafd5
+     - detailed placement, setup repair
+     - -5.5
+     - -0.13
+     - 15.4 (SS, ideal)
+     - 0.10
+     - not run
+     - 132,244
+     - 17,589
      - ``placement_timing.rst``
