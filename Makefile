@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS := $(RTL)
 FLOORPLAN_INPUTS := flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl flow/post_pdn.tcl flow/scan.tcl \
 	constraints/func.sdc constraints/common.sdc
-PLACE_INPUTS := flow/post_global_place_skip_io.tcl flow/post_detail_place.tcl flow/scan.tcl
+PLACE_INPUTS := flow/post_global_place_skip_io.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/scan.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc constraints/common.sdc
 ROUTE_INPUTS :=
 FINAL_INPUTS :=
@@ -146,17 +146,18 @@ timing:
 	DB=$(TIMING_DB) OUT=$(BUILD)/timing openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing.log 2>&1
 	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing --loop
 
-# the test command: the function checks run beside the flow through global placement
+# the test command: the function checks run beside the flow through placement,
+# since the keep-out and grid checks need a legalized database
 ci:
 	@mkdir -p $(BUILD)
 	$(PYTHON) -m pytest -q model
 	set -e; \
 	signoff run signoff/subotica_icp.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci \
 	  > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory place_gp; \
-	$(PYTHON) scripts/check_flow.py --build $(BUILD) --database 3_3_place_gp.odb --through 3_3_place_gp; \
-	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --placed 3_3_place_gp.odb; \
-	signoff run signoff/subotica_icp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early; \
+	$(MAKE) --no-print-directory place; \
+	$(PYTHON) scripts/check_flow.py --build $(BUILD); \
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD); \
+	signoff run signoff/subotica_icp.toml --early $(RESULTS)/3_place.odb --out build/signoff/early; \
 	status=0; wait $$function || status=$$?; \
 	cat $(BUILD)/ci_function.log; \
 	exit $$status

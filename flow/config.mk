@@ -56,6 +56,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 # Standard cells fill about 40% of the core beside the macros. A target
 # density of 0.58 keeps each unit compact and still leaves room for the

@@ -81,9 +81,13 @@ if {$::env(CHECK_MODE) eq "flow"} {
     }
   }
   puts "CHECK supply_count $floating"
-  foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} result]} {
-      puts "CHECK supply grid $net: $result"
+  # Cells are off their rows until legalization, so the grid's own
+  # connectivity is judged on the floorplan database there.
+  if {$::env(CHECK_GRID)} {
+    foreach net {VDD VSS} {
+      if {[catch {check_power_grid -net $net {*}$::env(CHECK_GRID_ARGS)} result]} {
+        puts "CHECK supply grid $net: $result"
+      }
     }
   }
 }
@@ -91,8 +95,11 @@ puts "CHECK done"
 """
 
 
-def run_session(database, mode, sdc, signoff_mode):
+def run_session(database, mode, sdc, signoff_mode, grid=True):
     env = dict(os.environ)
+    env["CHECK_GRID"] = "1" if grid else "0"
+    # the floorplan holds no placed standard cell yet
+    env["CHECK_GRID_ARGS"] = "-floorplanning" if database.endswith("2_floorplan.odb") else ""
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     env["CHECK_DATABASE"] = database
     env["CHECK_SDC"] = sdc
@@ -116,6 +123,8 @@ def main():
     parser.add_argument("--database", default="3_place.odb")
     parser.add_argument("--through", default=STAGE_LOGS[-1], choices=STAGE_LOGS,
                         help="the last stage whose log is read")
+    parser.add_argument("--grid", help="database for the power-grid connectivity check, "
+                        "when the main one is not legalized (default: --database)")
     args = parser.parse_args()
     results = os.path.join(args.build, "results", "asap7", "subotica_icp", "base")
     logs = os.path.join(args.build, "logs", "asap7", "subotica_icp", "base")
@@ -143,8 +152,24 @@ def main():
     if not os.path.exists(database):
         fail(f"missing database {database}")
     else:
-        for mode, sdc, signoff_mode in MODES:
-            output = run_session(database, mode, sdc, signoff_mode)
+        sessions = [(database, mode, sdc, signoff_mode, not args.grid) for mode, sdc, signoff_mode in MODES]
+        if args.grid:
+            grid_database = os.path.join(results, args.grid)
+            if not os.path.exists(grid_database):
+                fail(f"missing database {grid_database}")
+            else:
+                sessions.append((grid_database, "grid", MODES[0][1], None, True))
+        for database, mode, sdc, signoff_mode, grid in sessions:
+            output = run_session(database, "flow" if mode == "grid" else mode, sdc, signoff_mode, grid)
+            if mode == "grid":
+                if "CHECK done" not in output:
+                    fail("grid: the openroad session did not finish")
+                    print(output[-3000:])
+                    continue
+                for line in re.findall(r"CHECK supply grid (.*)", output):
+                    fail(f"supply: grid {line}")
+                print(f"pass grid: power grid checked on {args.grid}")
+                continue
             if "CHECK done" not in output:
                 fail(f"{mode}: the openroad session did not finish")
                 print(output[-3000:])
