@@ -77,3 +77,14 @@ the last column give the diagnosis and the change that followed.
      - 132,244
      - 17,589
      - ``placement_timing.rst``
+   * - C1
+     - c0fafd5
+     - clock tree, repair stopped
+     - -45.3
+     - -33.0
+     - not measured
+     - -
+     - not run
+     - 132,244 and 119 buffers
+     - not measured
+     - ``cts_attempt.rst``
