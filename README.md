@@ -50,10 +50,11 @@ the project's sign-off and is not part of this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, and beside it the flow through placement with `scripts/check_flow.py`, `scripts/check_floorplan.py` and `signoff run --early` on the placed database |
 | `make test` | model tests and the bench |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
 | `make place` | synthesis, floorplan and placement |
+| `make timing` | placed slack by unit and the micro-rotation loop slack of each engine |
 | `make views` | the flow to GDS and the hand-off views |
 | `make signoff` | everything from a clean checkout, then the full sign-off run |
 
@@ -72,9 +73,16 @@ Open:
   estimates were low for ASAP7 at this clock: one engine is about 16,600
   cells, the window 31,000 and the normal-equation unit 23,000 in unit
   synthesis. The sign-off bar on synthesized logic cells (150,000) is met.
-- The clock tree, routing, GDS, hand-off views and the full sign-off run have
-  not been run. Global placement estimated a routing congestion of 1.05.
+- The first clock tree (run C1, `runs/cts_attempt.rst`) left 3,247 endpoints
+  failing, worst at clock-gate enables, and its repair stopped converging at
+  -45 ps. The 355 fine-grained clock gates hang near the root of the tree and
+  lose the insertion delay on their enables; the RTL's gating has to be
+  coarsened and its enables registered beside the gates.
+- Routing, GDS, hand-off views and the full sign-off run have not been run.
+  Global placement estimated a routing congestion of 1.05. `signoff/pending`
+  lists every check that waits for the routed block.
 - Scan chains are stitched by the flow's own script; the scan shift
   simulation, the four-state reset simulation and the IR-drop analysis are
   not written yet.
-- RTL freeze has not been declared.
+- RTL freeze has not been declared. The crossing entries of the sign-off
+  configuration are not written yet.
