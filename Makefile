@@ -35,7 +35,7 @@ CONFIG_END_synth := \# floorplan
 CONFIG_END_floorplan := \# placement
 CONFIG_END_place := \# clock tree
 
-.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing FORCE
+.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing signoff FORCE
 
 all: views
 
@@ -161,3 +161,13 @@ ci:
 	status=0; wait $$function || status=$$?; \
 	cat $(BUILD)/ci_function.log; \
 	exit $$status
+
+# everything to GDS and the views, the whole sign-off run, then the project's own checks
+SIGNOFF_OUT := build/signoff/subotica_icp
+
+signoff: views
+	signoff run signoff/subotica_icp.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	DB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT=$(BUILD)/timing_final \
+	  openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing_final.log 2>&1
+	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing_final --loop
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --placed 6_final.odb

@@ -39,7 +39,7 @@ so nothing here is signed off.
 | SLVT share | 28% of cells at most | 209 of 132,244 cells, 0.16% | P3 |
 | static IR drop | 3% per rail | not measured | |
 | size | about 50,000 cells planned | 124,305 synthesized, 132,244 placed | S4, P3 |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the full run needs a routed block | c0fafd5 |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass, and `--early` passes on the placed database; the full run needs a routed block | c0fafd5, ee1b061 |
 
 ## Building and testing
 
@@ -56,7 +56,7 @@ the project's sign-off and is not part of this repository.
 | `make place` | synthesis, floorplan and placement |
 | `make timing` | placed slack by unit and the micro-rotation loop slack of each engine |
 | `make views` | the flow to GDS and the hand-off views |
-| `make signoff` | everything from a clean checkout, then the full sign-off run |
+| `make signoff` | everything from a clean checkout, the full sign-off run and the loop and floorplan checks on the final database; not yet run end to end |
 
 `build/` holds all output and is never committed.
 
