@@ -39,7 +39,6 @@ module subotica_icp #(
   logic rst_core_n_sync;
   logic rst_cfg_n_sync;
   logic rst_cfg_core_n_sync;
-  logic rst_core;
   logic rst_cfg;
   logic rst_cfg_core;
 
@@ -62,9 +61,38 @@ module subotica_icp #(
   );
 
   // scan controls the resets from the ports in test mode
-  assign rst_core = test_mode ? !rst_core_n : !rst_core_n_sync;
   assign rst_cfg = test_mode ? !rst_cfg_n : !rst_cfg_n_sync;
   assign rst_cfg_core = test_mode ? !rst_cfg_n : !rst_cfg_core_n_sync;
+
+  // Reset distribution. Each unit takes the synchronized core reset from a
+  // register of its own, one cycle after the synchronizer, so that no reset
+  // net spans the die and the reset term of every clock-gate enable starts at
+  // a register inside its unit. All the registers load the same value on the
+  // same edge, so every unit enters and leaves reset on the same cycle. The
+  // keep attribute stops synthesis from merging the equal registers. In test
+  // mode the port drives each unit's reset directly.
+  localparam int RST_PT_IN   = 0;
+  localparam int RST_WINDOW  = 1;
+  localparam int RST_COLLECT = 2;
+  localparam int RST_REGS    = 3;
+  localparam int RST_PROJ    = 4;
+  localparam int RST_BAND    = 5;
+  localparam int RST_ASSOC   = 6;
+  localparam int RST_NEQ     = 7;
+  localparam int RST_ENGINE  = 8;
+  localparam int RST_UNITS   = RST_ENGINE + NUM_ENGINES;
+
+  logic [RST_UNITS-1:0] rst_unit_q;
+  logic [RST_UNITS-1:0] rst_unit;
+
+  for (genvar unit = 0; unit < RST_UNITS; unit++) begin : g_rst_unit
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      rst_unit_q[unit] <= !rst_core_n_sync;
+    end
+
+    assign rst_unit[unit] = test_mode ? !rst_core_n : rst_unit_q[unit];
+  end
 
   // chains are stitched on the placed database
   assign scan_out = '0;
@@ -81,7 +109,7 @@ module subotica_icp #(
 
   icp_pt_in u_pt_in (
     .clk        (clk_core),
-    .rst        (rst_core),
+    .rst        (rst_unit[RST_PT_IN]),
     .scan_en    (scan_en),
     .s_pt_tdata (s_pt_tdata),
     .s_pt_tdest (s_pt_tdest),
@@ -118,7 +146,7 @@ module subotica_icp #(
     .NUM_ENGINES(NUM_ENGINES)
   ) u_window (
     .clk          (clk_core),
-    .rst          (rst_core),
+    .rst          (rst_unit[RST_WINDOW]),
     .scan_en      (scan_en),
     .normal_enable(normal_enable),
     .q0_valid     (q0_valid),
@@ -140,7 +168,7 @@ module subotica_icp #(
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     icp_engine u_engine (
       .clk         (clk_core),
-      .rst         (rst_core),
+      .rst         (rst_unit[RST_ENGINE + engine]),
       .scan_en     (scan_en),
       .job_load    (job_load[engine]),
       .job_a       (job_a),
@@ -155,7 +183,7 @@ module subotica_icp #(
     .NUM_ENGINES(NUM_ENGINES)
   ) u_collect (
     .clk         (clk_core),
-    .rst         (rst_core),
+    .rst         (rst_unit[RST_COLLECT]),
     .scan_en     (scan_en),
     .meta_valid  (meta_valid),
     .meta_ready  (meta_ready),
@@ -217,7 +245,7 @@ module subotica_icp #(
     .NUM_ENGINES(NUM_ENGINES)
   ) u_regs (
     .clk          (clk_core),
-    .rst          (rst_core),
+    .rst          (rst_unit[RST_REGS]),
     .rst_cfg_core (rst_cfg_core),
     .scan_en      (scan_en),
     .req_cfg      (req_cfg),
@@ -255,7 +283,7 @@ module subotica_icp #(
 
   icp_proj u_proj (
     .clk        (clk_core),
-    .rst        (rst_core),
+    .rst        (rst_unit[RST_PROJ]),
     .scan_en    (scan_en),
     .q1_valid   (q1_valid),
     .q1_ready   (q1_ready),
@@ -294,7 +322,7 @@ module subotica_icp #(
 
   icp_band u_band (
     .clk              (clk_core),
-    .rst              (rst_core),
+    .rst              (rst_unit[RST_BAND]),
     .scan_en          (scan_en),
     .pass_start       (pass_start),
     .pass_active      (pass_active),
@@ -326,7 +354,7 @@ module subotica_icp #(
 
   icp_assoc u_assoc (
     .clk              (clk_core),
-    .rst              (rst_core),
+    .rst              (rst_unit[RST_ASSOC]),
     .scan_en          (scan_en),
     .pass_start       (pass_start),
     .proj_valid       (proj_valid),
@@ -361,7 +389,7 @@ module subotica_icp #(
   // normal equations
   icp_neq u_neq (
     .clk        (clk_core),
-    .rst        (rst_core),
+    .rst        (rst_unit[RST_NEQ]),
     .scan_en    (scan_en),
     .pass_start (pass_start),
     .assoc_valid(assoc_valid),
