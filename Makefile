@@ -34,6 +34,7 @@ VIEWS_INPUTS := flow/views.tcl constraints/func.sdc constraints/common.sdc
 CONFIG_END_synth := \# floorplan
 CONFIG_END_floorplan := \# placement
 CONFIG_END_place := \# clock tree
+CONFIG_END_cts := \# routing
 
 .PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing signoff FORCE
 
@@ -140,11 +141,15 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # placed timing by unit, and the micro-rotation loop of each engine
+# (PROPAGATED=1 once the clock tree is built)
 TIMING_DB ?= $(RESULTS)/3_place.odb
+PROPAGATED ?= 0
+TRIAGE_CLOCKS := $(if $(filter 1,$(PROPAGATED)),--clocks)
 
 timing:
-	DB=$(TIMING_DB) OUT=$(BUILD)/timing openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing.log 2>&1
-	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing --loop
+	DB=$(TIMING_DB) OUT=$(BUILD)/timing PROPAGATED=$(PROPAGATED) \
+	  openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing.log 2>&1
+	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing --loop $(TRIAGE_CLOCKS)
 
 # the test command: the function checks run beside the flow through placement,
 # since the keep-out and grid checks need a legalized database
@@ -152,7 +157,7 @@ ci:
 	@mkdir -p $(BUILD)
 	$(PYTHON) -m pytest -q model
 	set -e; \
-	signoff run signoff/subotica_icp.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci \
+	signoff run signoff/subotica_icp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci \
 	  > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory place; \
 	$(PYTHON) scripts/check_flow.py --build $(BUILD); \
@@ -167,7 +172,7 @@ SIGNOFF_OUT := build/signoff/subotica_icp
 
 signoff: views
 	signoff run signoff/subotica_icp.toml -j $(THREADS) --out $(SIGNOFF_OUT)
-	DB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT=$(BUILD)/timing_final \
+	DB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT=$(BUILD)/timing_final PROPAGATED=1 \
 	  openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing_final.log 2>&1
-	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing_final --loop
+	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing_final --loop --clocks
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --placed 6_final.odb

@@ -418,8 +418,10 @@ Resets
        ``START``.
 
 Each reset must be held for at least 8 cycles of its own clock, with the
-clock running. The ports take their reset values within 3 edges of the clock
-after the reset port falls, since the reset passes a two-stage synchronizer.
+clock running. The ``clk_core`` ports take their reset values within 4 edges
+of ``clk_core`` after ``rst_core_n`` falls, since the reset passes a two-stage
+synchronizer and a distribution register. ``cfg_ack`` takes its reset value
+within 3 edges of ``clk_cfg`` after ``rst_cfg_n`` falls.
 With ``test_mode`` = 1 the reset ports act on the registers directly, at the
 next edge. A ``cfg_ack`` that is high when ``cfg_req`` falls falls as usual
 during a core reset, since the core half of the handshake is not reset by

@@ -398,9 +398,12 @@ acknowledge, is registered into ``clk_cfg`` when the synchronized acknowledge
 is seen.
 
 ``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously at the ports and
-released through a two-stage ``icp_sync`` in their own domain. Flip-flops use
-the synchronized reset synchronously, because the kit has no scan flip-flop
-with an asynchronous reset. Each reset must be held low for at least 8 cycles
+released through a two-stage ``icp_sync`` in their own domain. Each
+``clk_core`` unit then takes the core reset from a distribution register of
+its own, so that no reset net spans the die and the reset term of each clock
+gate enable starts inside its unit. Flip-flops use the synchronized reset
+synchronously, because the kit has no scan flip-flop with an asynchronous
+reset. Each reset must be held low for at least 8 cycles
 of its clock with the clock running. The core half of the handshake is reset
 by ``rst_cfg_n`` brought into ``clk_core`` through its own ``icp_sync``, so
 that a core reset in mid-access cannot give a second acknowledge. In test

@@ -80,3 +80,9 @@ export SETUP_SLACK_MARGIN = 0
 # reports
 # The stock metrics cost about half a minute a stage and are not read.
 export SKIP_REPORT_METRICS = 1
+
+# routing
+# The platform's global-route adjustment of 0.25 on M2 to M7 is kept. The
+# reserved M7 tracks are already closed by obstructions from the grid step.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -15,6 +15,7 @@ RESERVED_FIRST = 0.016
 RESERVED_PITCH = 0.192
 M7_HALF_WIDTH = 0.016
 SLVT_MAX = 28.0
+PLANNED_CELLS = 50000
 CHAINS = 16
 PIN_EDGES = [
     ("m_nrm_*", "south", (0, 1)),
@@ -316,6 +317,10 @@ def inner():
     slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
     share = 100 * slvt / max(1, len(cells))
     check.expect(share <= SLVT_MAX, f"SLVT share {share:.1f}% of {len(cells)} cells (at most {SLVT_MAX:.0f}%)")
+
+    # The plan sizes the block at 50,000 placed cells. The count is reported,
+    # and a miss is carried in the pending list, not failed here.
+    print(f"figure placed cells {len(cells)} against the planned {PLANNED_CELLS:,} ({len(cells) / PLANNED_CELLS:.2f} times)")
 
     with open(os.environ["CHECK_FLOORPLAN_REPORT"], "w") as report:
         json.dump({"failures": check.failures}, report, indent=1)

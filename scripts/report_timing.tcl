@@ -19,7 +19,14 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 
 read_db $::env(DB)
+set propagated [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
 source constraints/$mode.sdc
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
@@ -66,3 +73,24 @@ close $loop
 report_checks -path_delay max -digits 1 -format full \
   -from [get_cells -quiet {g_engine[0].u_engine.y*}] \
   -to [get_cells -quiet {g_engine[0].u_engine.x*}] > $out/loop_path.txt
+
+# insertion delay and its spread over the register clock pins
+if {$propagated} {
+  set clock_file [open $out/clock.txt w]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        lappend times [expr {1e12 * $seconds}]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $clock_file [format "clock %s sinks %d insertion_min_ps %.1f insertion_max_ps %.1f spread_ps %.1f" \
+      $clock [dict size $pins] $low $high [expr {$high - $low}]]
+  }
+  close $clock_file
+  report_clock_skew -setup -digits 1 > $out/clock_skew.txt
+  report_clock_skew -hold -digits 1 >> $out/clock_skew.txt
+  report_clock_latency -digits 1 > $out/clock_latency.txt
+}

@@ -10,6 +10,7 @@ from pathlib import Path
 
 ENDPOINT = re.compile(r"^(\S+)/\S+ \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((VIOLATED|MET)\)$")
 LOOP = re.compile(r"^engine (\d+) slack_ps (-?[\d.]+) registers (\d+)$")
+CLOCK = re.compile(r"^clock (\S+) sinks (\d+) insertion_min_ps (-?[\d.]+) insertion_max_ps (-?[\d.]+) spread_ps (-?[\d.]+)$")
 
 
 def unit_of(instance):
@@ -58,15 +59,29 @@ def read_loop(folder):
     return engines
 
 
+def read_clocks(folder):
+    clocks = []
+    for line in (folder / "clock.txt").read_text().splitlines():
+        match = CLOCK.match(line.strip())
+        if not match:
+            raise ValueError(f"clock.txt: cannot read '{line}'")
+        clocks.append(match.groups())
+    if not clocks:
+        raise ValueError("clock.txt lists no clock")
+    return clocks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
     parser.add_argument("--loop", action="store_true", help="fail when an engine's loop misses")
+    parser.add_argument("--clocks", action="store_true", help="report insertion delay and its spread")
     args = parser.parse_args()
     try:
         summary = read_summary(args.folder)
         units = read_endpoints(args.folder)
         engines = read_loop(args.folder)
+        clocks = read_clocks(args.folder) if args.clocks else []
     except (OSError, ValueError) as error:
         print(f"timing_triage: FAIL: {error}")
         return 1
@@ -82,6 +97,8 @@ def main():
         verdict = "met" if slack >= 0 else "MISSED"
         missed += slack < 0
         print(f"  engine {engine}: {slack:.1f} ps over {registers} registers, {verdict}")
+    for clock, sinks, low, high, spread in clocks:
+        print(f"clock {clock}: {sinks} register sinks, insertion {low} to {high} ps, spread {spread} ps")
     if args.loop and missed:
         print(f"timing_triage: FAIL: {missed} engine loops miss")
         return 1
