@@ -31,6 +31,38 @@ reason = "scan flip-flops are swapped in and stitched into 16 chains on the plac
 [power]
 workload = "test=workload"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-stage icp_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_rst_cfg_sync.stage1", "u_rst_cfg_core_sync.stage1"]
+modes = ["func"]
+reason = "register port reset, synchronized into clk_cfg and, for the core half of the handshake, into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_cfg", "u_regs.ack_core"]
+reason = "request and acknowledge of the register port's four-phase handshake, each through a two-stage icp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.we_cfg", "u_cfg_port.addr_cfg", "u_cfg_port.wdata_cfg"]
+to = ["u_regs.access_we", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "held by the handshake from the request until the acknowledge, and loaded in clk_core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_core"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "held in clk_core from before the acknowledge, and loaded in clk_cfg only on the synchronized acknowledge"
+
 # scan chains, half the period of each chain's clock; chain 15 is on clk_cfg
 [[timing.port]]
 name = "scan_in[15]"
