@@ -36,7 +36,7 @@ CONFIG_END_floorplan := \# placement
 CONFIG_END_place := \# clock tree
 CONFIG_END_cts := \# routing
 
-.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing signoff FORCE
+.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing signoff power_sources FORCE
 
 all: views
 
@@ -128,6 +128,10 @@ check_flow: $(STAMPS)/place
 
 check_floorplan: $(STAMPS)/place
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+
+# static-drop feed points, from the floorplan's M7 pins
+power_sources: $(STAMPS)/floorplan
+	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml openroad -no_splash -exit scripts/power_sources.tcl
 
 clean:
 	rm -rf $(BUILD)

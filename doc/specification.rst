@@ -445,7 +445,10 @@ therefore has M1 and M2 rails, a mesh of widened M5 and M6 straps that carries
 the current, straps over the macros to reach their M4 supply pins, and
 minimum-width M7 straps on unreserved tracks that are the block's supply
 pins. M8 and M9 stay empty for the top's grid, whose M8 straps feed the M7
-pins where they cross.
+pins where they cross. Static drop is judged with the top's M8 grid taken as
+one VDD and one VSS strap in every 21.6 um, VDD 5.4 um and VSS 16.2 um above
+the die's lower edge, so each supply is fed at 760 points
+(``signoff/power_sources.toml``, written by ``scripts/power_sources.tcl``).
 
 Timing
 ------

@@ -1,4 +1,4 @@
-include = "signoff/subotica_icp.limits.toml"
+include = ["signoff/subotica_icp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
