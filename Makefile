@@ -36,7 +36,7 @@ CONFIG_END_floorplan := \# placement
 CONFIG_END_place := \# clock tree
 CONFIG_END_cts := \# routing
 
-.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing signoff power_sources FORCE
+.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing signoff power_sources reset_sim FORCE
 
 all: views
 
@@ -129,6 +129,10 @@ check_flow: $(STAMPS)/place
 check_floorplan: $(STAMPS)/place
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
 
+# four-state reset simulation of the RTL in Icarus
+reset_sim:
+	OUT=$(BUILD)/reset_sim scripts/reset_sim.sh
+
 # static-drop feed points, from the floorplan's M7 pins
 power_sources: $(STAMPS)/floorplan
 	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml openroad -no_splash -exit scripts/power_sources.tcl
@@ -160,6 +164,8 @@ timing:
 ci:
 	@mkdir -p $(BUILD)
 	$(PYTHON) -m pytest -q model
+	OUT=$(BUILD)/reset_sim scripts/reset_sim.sh > $(BUILD)/reset_sim.log 2>&1 || { cat $(BUILD)/reset_sim.log; exit 1; }
+	grep -x "RESET X PASS" $(BUILD)/reset_sim.log
 	set -e; \
 	signoff run signoff/subotica_icp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci \
 	  > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
