@@ -36,7 +36,7 @@ CONFIG_END_floorplan := \# placement
 CONFIG_END_place := \# clock tree
 CONFIG_END_cts := \# routing
 
-.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing signoff power_sources reset_sim FORCE
+.PHONY: all synth floorplan place place_gp cts route final views clean check_flow check_floorplan test cases ci timing signoff power_sources reset_sim scan_shift FORCE
 
 all: views
 
@@ -133,6 +133,12 @@ check_floorplan: $(STAMPS)/place
 reset_sim:
 	OUT=$(BUILD)/reset_sim scripts/reset_sim.sh
 
+# scan shift through every chain, simulated on the netlist of a database
+SCAN_DB ?= $(RESULTS)/6_final.odb
+
+scan_shift:
+	$(PYTHON) scripts/scan_shift.py --db $(SCAN_DB) --out $(BUILD)/scan_shift
+
 # static-drop feed points, from the floorplan's M7 pins
 power_sources: $(STAMPS)/floorplan
 	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml openroad -no_splash -exit scripts/power_sources.tcl
@@ -181,8 +187,13 @@ ci:
 SIGNOFF_OUT := build/signoff/subotica_icp
 
 signoff: views
-	signoff run signoff/subotica_icp.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run signoff/subotica_icp.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	DB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT=$(BUILD)/timing_final PROPAGATED=1 \
-	  openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing_final.log 2>&1
-	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing_final --loop --clocks
-	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --placed 6_final.odb
+	  openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing_final.log 2>&1 || status=1; \
+	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing_final --loop --clocks || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --placed 6_final.odb || status=1; \
+	OUT=$(BUILD)/reset_sim scripts/reset_sim.sh > $(BUILD)/reset_sim.log 2>&1 || status=1; \
+	grep -x "RESET X PASS" $(BUILD)/reset_sim.log || { echo "RESET X FAIL"; status=1; }; \
+	$(PYTHON) scripts/scan_shift.py --db $(RESULTS)/6_final.odb --out $(BUILD)/scan_shift || status=1; \
+	exit $$status
