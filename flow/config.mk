@@ -84,5 +84,8 @@ export SKIP_REPORT_METRICS = 1
 # routing
 # The platform's global-route adjustment of 0.25 on M2 to M7 is kept. The
 # reserved M7 tracks are already closed by obstructions from the grid step.
+# The scan chains are stitched again by leaf clock net before global routing,
+# and the stage's repair then fixes hold on the new order.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
