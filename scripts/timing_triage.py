@@ -36,6 +36,9 @@ def read_endpoints(folder):
         line = line.strip()
         if not line or line.startswith(("max_delay", "Required", "Endpoint", "---", "Delay")):
             continue
+        # the timer's note that the two clocks share no period
+        if line.startswith("[WARNING STA-1010]"):
+            continue
         match = ENDPOINT.match(line)
         if not match:
             raise ValueError(f"endpoints.txt: cannot read '{line}'")
