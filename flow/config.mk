@@ -85,7 +85,10 @@ export SKIP_REPORT_METRICS = 1
 # The platform's global-route adjustment of 0.25 on M2 to M7 is kept. The
 # reserved M7 tracks are already closed by obstructions from the grid step.
 # The scan chains are stitched again by leaf clock net before global routing,
-# and the stage's repair then fixes hold on the new order.
+# and hold is repaired on the new order there. The stage's own repair after
+# global routing is skipped in this pass, which goes to GDS with the setup
+# misses of the tree stage.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
