@@ -10,13 +10,14 @@ and the test or run that covers it. Model tests are in
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 8 30 18
+   :widths: 5 30 7 24 14 20
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - R1
      - Pair (0,1) with a00 = 2, a11 = 3, a01 = 1: the vectoring pair turned
        the other way from the other pairs, leaving a01 at 0.89 after it was
@@ -27,6 +28,8 @@ and the test or run that covers it. Model tests are in
        unchanged sum and the signed difference.
      - model test against a floating-point eigen-solver, planar and random
        matrices in both diagonal orders; bench ``normals`` bit-exact
+     - 33 model tests pass; bench ``normals`` passes bit-exact (16 of 16
+       bench runs at d81b42c)
    * - R2
      - e needs 3 products and q x n needs 6, on top of 28 accumulated ones:
        37 products on 7 multipliers take 6 cycles, 15.7 M cycles a frame.
@@ -34,6 +37,7 @@ and the test or run that covers it. Model tests are in
      - Three 18 x 10 multipliers of their own form e and J. The seven
        shared ones serve the 28 accumulated products.
      - bench ``workload``, figure ``corr_cycles``
+     - ``workload`` measures 4.000 cycles per correspondence (goal 4.0)
    * - R3
      - A point proceeded once beam 0 of its column was written; a tvalid gap
        decided hit or miss; the first pass read columns of an earlier frame.
@@ -43,12 +47,15 @@ and the test or run that covers it. Model tests are in
        point sequence alone.
      - model test of random stream interleavings; bench ``yaw_wrap``,
        ``two_passes``, ``gaps``
+     - model tests pass; ``yaw_wrap``, ``two_passes`` and both ``gaps``
+       runs pass
    * - R4
      - Points of column 5 at 5 m spread over 316 to 324 angle units, and the
        top ten bits gave column 4 for half of them.
      - high
      - Round the azimuth to the nearest column.
      - model test of the column rounding; bench ``self_match``
+     - model test passes; ``self_match`` passes
    * - R5
      - Two sequential micro-rotations need two shift-and-add stages, and the
        merged form needs a second shifter by 2i, five mux levels.
@@ -56,6 +63,9 @@ and the test or run that covers it. Model tests are in
      - The merged form is the specified one; shifter selects are one-hot and
        registered a cycle early; the loop may use SLVT.
      - per-engine loop slack report at the slow corner
+     - loop slack +1.0, -0.8 and -1.8 ps for engines 0 to 2 after the
+       tree (run C2, placement parasitics); the extracted figure is in
+       ``runs/README.rst``
    * - R6
      - A short core reset after a read's acknowledge let the core see the
        request again and pulse ``cfg_ack`` twice.
@@ -63,12 +73,14 @@ and the test or run that covers it. Model tests are in
      - The core half of the handshake is reset from ``rst_cfg_n`` only, and
        performs no access while the core is in reset.
      - bench ``reset_core``, ``reset_cfg``
+     - ``reset_core`` and ``reset_cfg`` pass
    * - R7
      - The beam table reloaded in mid-pass, or START in mid-pass, mixed two
        tables or cleared sums with points in flight.
      - medium
      - Both are acknowledged without effect during a pass and set ``ERROR``.
      - model test; bench ``two_passes``
+     - model test passes; ``two_passes`` passes
    * - R8
      - With the reset held 20 cycles, a gate closed at the first edge kept its
        registers at their power-up values.
@@ -76,6 +88,8 @@ and the test or run that covers it. Model tests are in
      - Every clock gate is held open while its domain's reset is asserted,
        and the minimum reset length is stated.
      - four-state reset simulation; gate-level runs from random starts
+     - ``make reset_sim`` passes 8 of 8 checks, and fails with the engine
+       gate's reset term removed; gate-level runs in ``runs/README.rst``
    * - R9
      - At a 1:10 interleave and N = 3 the 4-deep queue filled and held back
        tdest 1 beats, 5.33 cycles per correspondence.
@@ -83,6 +97,8 @@ and the test or run that covers it. Model tests are in
      - Ratio 1:20, DMA pacing of tdest 0 beats to one per 160/N cycles in
        bursts of 8, queues of 8.
      - bench ``workload``, figures ``corr_cycles`` and ``normal_cycles``
+     - ``workload`` measures 4.000 and 52.47 cycles, 157.4 per engine
+       (goal 160)
    * - R10
      - An M7 strap of 0.16 um with its 0.072 um spacing blocks 0.336 um,
        which always holds a reserved track.
@@ -90,12 +106,15 @@ and the test or run that covers it. Model tests are in
      - M7 supply straps of 0.032 um on unreserved tracks only, current on
        widened M5 and M6 straps.
      - CI floorplan check; sign-off ``ir``
+     - ``scripts/check_floorplan.py`` finds no shape on a reserved M7
+       track (P4); drop in ``runs/README.rst``
    * - R11
      - Terms saturated to -2^17 give products of 2^34, and 2^17 of them sum
        to 2^51, one past the 52-bit range.
      - medium
      - Saturate symmetrically to ±(2^17 - 1).
      - model test of the bound; bench ``saturation``
+     - model test passes; ``saturation`` passes
    * - R12
      - With a_pq = 0 every step was said to take the same direction.
      - rejected
@@ -105,6 +124,7 @@ and the test or run that covers it. Model tests are in
        degrees, which is harmless because that 2 x 2 block is a multiple of
        the identity. The sign for y = 0 is specified.
      - model tests with a diagonal matrix, distinct and repeated diagonal
+     - model tests pass
    * - S1
      - With the band centre at the largest predicted column, one near point
        predicted 76 columns ahead moved the band there, and the following
@@ -114,6 +134,7 @@ and the test or run that covers it. Model tests are in
        by software. A point outside the band, or without a return, is a
        miss and moves nothing.
      - model test of the band centre; bench ``yaw_wrap``
+     - model test passes; ``yaw_wrap`` passes
    * - S2
      - With reads waiting for m + 4 and writes stopped at m + 4, reads and
        writes never overlapped: 5 cycles a correspondence.
@@ -121,6 +142,7 @@ and the test or run that covers it. Model tests are in
      - Points read once c_hi reaches m + 3 and match columns m - 3 to m + 3,
        while the reference fills column m + 4.
      - bench ``workload``, figure ``corr_cycles``
+     - ``workload`` measures 4.000 cycles per correspondence
    * - S3
      - Beats of the next pass arriving before its START could be dropped,
        erased by START, or projected with the old pose, and a consumed
@@ -130,6 +152,7 @@ and the test or run that covers it. Model tests are in
        tlast; dropping stops at the reference tlast; START keeps buffered
        beats.
      - bench ``two_passes``, ``gaps``
+     - ``two_passes`` and both ``gaps`` runs pass
    * - S4
      - A narrow patch along (1,1,1) with all six terms near full scale gave
        an eigenvalue of 3M, a pair of 8.14M against 8M after CORDIC growth,
@@ -138,3 +161,4 @@ and the test or run that covers it. Model tests are in
      - Normalize on the trace, so that no eigenvalue exceeds full scale.
      - model test of the narrow patch; bench ``edges`` (windows whose trace
        sits just above a power of two)
+     - model test passes; ``edges`` passes

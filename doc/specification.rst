@@ -468,6 +468,18 @@ Test
 
 The block has full scan, inserted on the placed database: flip-flops are
 swapped to scan flip-flops and stitched by location into 16 chains, the
-``clk_cfg`` flip-flops on a chain of their own. No chain ends on a
-synchronizer's first stage. The scan ports stand in the RTL, with
-``scan_out`` tied low until insertion.
+``clk_cfg`` flip-flops on a chain of their own. Once the clock tree is built,
+the chains are stitched again so that flip-flops on one leaf clock net follow
+each other, which keeps most shift paths on a common clock path and free of
+hold buffers. No chain ends on a synchronizer's first stage. The scan ports
+stand in the RTL, with ``scan_out`` tied low until insertion.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d81b42c, the last change to ``rtl/``, which gave
+each unit its own reset distribution register after the placement timing of
+the clock-gate enables. At 53% utilization the frozen netlist (134,469 cells
+after synthesis) gives a die of 257.58 x 171.72 um, 44,232 um2, with the core
+1.08 um inside it. A later change to the RTL needs a reason from a report, a
+review finding or a failing test, named in its commit.

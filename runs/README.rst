@@ -88,3 +88,25 @@ the last column give the diagnosis and the change that followed.
      - 132,244 and 119 buffers
      - not measured
      - ``cts_attempt.rst``
+   * - P4
+     - d81b42c
+     - detailed placement, setup repair
+     - -4.6
+     - -0.13
+     - 15.5 (SS, ideal)
+     - 0.10
+     - not run
+     - 143,883
+     - 18,647
+     - ``clock_tree.rst``
+   * - C2
+     - 2df01fd
+     - clock tree, setup and hold repair
+     - -9.2 (flow), -52.1 (``make timing``)
+     - -0.40 (flow), -8.47
+     - -50.8 (flow, after 10,625 hold buffers)
+     - -
+     - not run
+     - 159,879
+     - 20,678
+     - ``clock_tree.rst``
