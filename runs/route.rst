@@ -1,0 +1,61 @@
+First routing
+=============
+
+Run R1 routed the C2 database with ``make route`` on 15 threads (commit
+46b915a). Before global routing the hook stitched the scan chains again by
+leaf clock net and repaired hold on the new order with placement parasitics:
+
+::
+
+   scan: chains stitched again by leaf clock net (1506 core leaf nets), 8491 unloaded buffers removed
+   [INFO RSZ-0046] Found 2834 endpoints with hold violations.
+       final |  0 |  2 |  0 |  +1.1% |  15.001 |   0.000 | u_collect.skid_word[59]$_DFF_P_/SI
+   Took 688 seconds: source /work/main/flow/pre_global_route.tcl
+
+The tree stage had left 11,701 hold violations and fixed them with 10,625
+buffers, 9.4 ns of hold TNS remaining. On the new order 2,834 endpoints
+failed, and the repair met the 15 ps margin at both corners.
+
+Global routing
+--------------
+
+Global routing had no overflow, with the platform's adjustment of 0.25 on M2
+to M7:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              981961        465784           47.43%             0 /  0 /  0
+   M3             1299005        515138           39.66%             0 /  0 /  0
+   M4             1039529        268486           25.83%             0 /  0 /  0
+   M5             1012066         80541            7.96%             0 /  0 /  0
+   M6              673964         71311           10.58%             0 /  0 /  0
+   M7              471496          1066            0.23%             0 /  0 /  0
+   Total          5478021       1402326           25.60%             0 /  0 /  0
+
+A first global route of the same database, before the hold repair moved to
+the hook, put setup at -115 ps over 3,115 endpoints (-107 ns TNS) with its
+parasitics. Its repair was stopped: the same repair at the tree stage had
+taken 70 minutes for a smaller TNS. This pass skips the incremental repair
+after global routing (``SKIP_INCREMENTAL_REPAIR``) and goes to GDS with the
+setup misses that the tree stage left.
+
+Detailed routing
+----------------
+
+The first iteration took 55 minutes and 44 GB at its peak, and left 38,335
+violations, nearly all on M2 and M3:
+
+::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4 ...
+   EOL                  0      0   2011      0    474      0    191
+   Metal Spacing      293      0   1071      0   2436      0    558
+   Short                0      4   3927    146   1734     35    409
+   eolKeepOut           0      0  10965      0   1530      0    842
+   Total wire length = 814253 um.   (M2 225892, M3 311598, M4 191364, M5 43805, M6 40960, M7 631)
+
+Global routing spread its demand evenly at 0.25 on every layer, so the
+router found M2 and M3 crowded cell by cell while M5 and M6 carried 11% of
+the wire. A heavier adjustment on M2 and M3 would move demand upward and
+shorten detailed routing.
