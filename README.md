@@ -7,12 +7,14 @@ Gauss-Newton iteration against the previous frame. It is hardened as one flat
 ASAP7 block, `subotica_icp`, with a 1.125 GHz core clock, three normal engines
 and nine SRAM macros.
 
-![Placement of run P3: flip-flops by unit, macro row on the north edge](runs/P3_placement.png)
+![Run R1 after global routing: flip-flops by unit, macro row on the north edge](runs/R1_placement.png)
 
-The picture is the placed block of run P3 (252 x 168 um), with the flip-flops
-of each unit in their own colour, the other cells grey and the nine macros in
-one row along the north edge. The frozen netlist places in the same way on a
-257.6 x 171.7 um die (run P4).
+The picture is the block of run R1 after the clock tree and global routing
+(257.6 x 171.7 um), with the flip-flops of each unit in their own colour: the
+window blue, the point queues and the collector cyan, the engines purple, the
+projection orange, the normal-equation unit red, the association pink, the
+band brown and the registers green. Other cells are grey, and the nine macros
+stand in one row along the north edge.
 
 The specification is `doc/specification.rst`, the ports, registers and
 protocols are in `doc/interface.rst`, and the review findings, their tests and
