@@ -110,3 +110,14 @@ the last column give the diagnosis and the change that followed.
      - 159,879
      - 20,678
      - ``clock_tree.rst``
+   * - R1
+     - 46b915a
+     - global and detailed routing, not finished
+     - -115 (global route, not repaired)
+     - not measured
+     - +15.0 (placement parasitics, before global routing)
+     - 0 (global route)
+     - 38,335 after the first iteration, 6,003 after the second
+     - not measured
+     - not measured
+     - ``route.rst``

@@ -59,3 +59,20 @@ Global routing spread its demand evenly at 0.25 on every layer, so the
 router found M2 and M3 crowded cell by cell while M5 and M6 carried 11% of
 the wire. A heavier adjustment on M2 and M3 would move demand upward and
 shorten detailed routing.
+
+The second iteration took 68 minutes, with memory at 47 GB at its peak (a
+swap file outside the repository kept the run alive), and left 6,003
+violations:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 6003.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing       89    113      0    971      0     98      0     31
+   Short                0    227      6    560      2     43      0      4
+   eolKeepOut           0   1749      0    235      0    257      0     21
+   [INFO DRT-0267] cpu time = 14:33:54, elapsed time = 01:08:30, memory = 42155.58 (MB), peak = 47460.29 (MB)
+
+Not run or not measured at this point: the rest of detailed routing, fill,
+the GDS, extraction and every timing figure after global routing, the scan
+shift simulation on the routed netlist, and the whole sign-off run.
