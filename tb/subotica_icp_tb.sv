@@ -1127,7 +1127,16 @@ module subotica_icp_tb;
     repeat (10) @(posedge clk_core);
     #0.1;
     rst_core_n = 1'b1;
-    repeat (4) @(posedge clk_core);
+    begin
+      int waited;
+      waited = 0;
+      @(negedge clk_core);
+      while (s_pt_tready !== 1'b1 && waited < 64) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (s_pt_tready !== 1'b1) fail("test mode: s_pt_tready still low 64 edges after rst_core_n rose");
+    end
     cfg_expect(ADDR_GATE, 32'h0, "GATE after a reset in test mode");
 
     // the register port in test mode, and its reset there
