@@ -45,7 +45,7 @@ the timing figures use placement or global-route parasitics.
 | routing | no overflow, no violation | global route: no overflow, 25.6% usage; detailed route: 38,335 violations after the first iteration and 6,003 after the second, not finished | R1 |
 | static IR drop | 3% per rail | not measured; feed points at the top's M8 crossings are set | |
 | size | about 50,000 cells planned | 134,469 synthesized, 143,883 placed, 159,879 after the tree | P4, C2 |
-| sign-off | SIGNOFF PASS | lock, design, bench and coverage pass at d81b42c, mutants passed at c0fafd5, and crossings passes on the placed database of run P3; the full run needs the routed block | d81b42c, c0fafd5, 2df01fd |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass at d81b42c, and crossings passes on the placed database of run P3; the full run needs the routed block | d81b42c, 2df01fd |
 
 ## Building and testing
 
@@ -73,9 +73,8 @@ the project's sign-off and is not part of this repository.
 
 The RTL, model, bench, constraints and flow are complete at full size, with
 three engines and all nine macros, and the RTL is frozen. The bench passes
-bit-exact against the model in all twelve runs, and the coverage check passes
-at d81b42c. The mutation check passed before the reset change (c0fafd5), and
-its run at d81b42c had not finished at this commit. The
+bit-exact against the model in all twelve runs, and the coverage and mutation
+checks pass at d81b42c. The
 four-state reset simulation and the scan shift simulation through all 16
 chains pass. The flow has run through the clock tree and global routing.
 
@@ -98,3 +97,6 @@ Open (every item is in `signoff/pending`):
   estimates were low for ASAP7 at this clock; the sign-off bar of 150,000
   synthesized logic cells is met (134,469).
 - `make signoff` has not run end to end. The static drop is not measured.
+- The mutation check at d81b42c passes its bars with one survivor: the
+  test-mode reset bypass of a single unit inverted. The bench's test-mode
+  reset checks observe the point queue and the registers only.
