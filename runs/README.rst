@@ -117,7 +117,7 @@ the last column give the diagnosis and the change that followed.
      - not measured
      - +15.0 (placement parasitics, before global routing)
      - 0 (global route)
-     - 38,335 after the first iteration, 6,003 after the second
+     - 38,335, 6,003 and 4,504 after the first three iterations
      - not measured
      - not measured
      - ``route.rst``

@@ -73,6 +73,11 @@ violations:
    eolKeepOut           0   1749      0    235      0    257      0     21
    [INFO DRT-0267] cpu time = 14:33:54, elapsed time = 01:08:30, memory = 42155.58 (MB), peak = 47460.29 (MB)
 
+The third iteration took 58 minutes and left 4,504 violations, so the count
+fell by a quarter against five sixths in the iteration before. The remaining
+markers are crowding on M2 and M3 that further iterations clear only slowly;
+the global-route adjustment above is the change for the next run.
+
 Not run or not measured at this point: the rest of detailed routing, fill,
 the GDS, extraction and every timing figure after global routing, the scan
 shift simulation on the routed netlist, and the whole sign-off run.

@@ -42,7 +42,7 @@ the timing figures use placement or global-route parasitics.
 | outline | 1.5:1 at 53% | 257.6 x 171.7 um die (44,232 um2), aspect 1.500, 52.79% | P4 |
 | pins, layers, reserved M7 tracks | as the specification's floorplan | `scripts/check_floorplan.py` passes | P4 |
 | SLVT share | 28% of cells at most | 0.4% of 143,883 cells | P4 |
-| routing | no overflow, no violation | global route: no overflow, 25.6% usage; detailed route: 38,335 violations after the first iteration and 6,003 after the second, not finished | R1 |
+| routing | no overflow, no violation | global route: no overflow, 25.6% usage; detailed route: 38,335, 6,003 and 4,504 violations after the first three iterations, not finished | R1 |
 | static IR drop | 3% per rail | not measured; feed points at the top's M8 crossings are set | |
 | size | about 50,000 cells planned | 134,469 synthesized, 143,883 placed, 159,879 after the tree | P4, C2 |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass at d81b42c, and crossings passes on the placed database of run P3; the full run needs the routed block | d81b42c, 2df01fd |
@@ -81,8 +81,8 @@ chains pass. The flow has run through the clock tree and global routing.
 Open (every item is in `signoff/pending`):
 
 - Detailed routing of run R1 left 38,335 violations after its first
-  iteration and 6,003 after its second, nearly all on M2 and M3, and had not
-  finished at this commit.
+  iteration, 6,003 after its second and 4,504 after its third, nearly all on
+  M2 and M3, and had not finished at this commit.
   GDS, hand-off views and the whole `make signoff` run have not been made.
 - Setup after the tree misses by 9 to 52 ps depending on the parasitics
   (`runs/clock_tree.rst`). The clock gates hang on the tree builder's macro
