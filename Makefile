@@ -1,6 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 THREADS ?= 8
+# Detailed routing runs at a pinned thread count, so that it repeats exactly.
+# At 15 threads it took up to 47 GB in run R1.
+ROUTE_THREADS ?= 15
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
 BUILD := build/subotica_icp
@@ -104,7 +107,7 @@ $(STAMPS)/cts: $(KEYS)/cts.key $(STAMPS)/place
 	touch $@
 
 $(STAMPS)/route: $(KEYS)/route.key $(STAMPS)/cts
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" do-route
 	touch $@
 
 $(STAMPS)/final: $(KEYS)/final.key $(STAMPS)/route
