@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# flow/views.tcl reads it from the environment
+export FLOW_HOME
 PYTHON ?= python3
 THREADS ?= 8
 # Detailed routing runs at a pinned thread count, so that it repeats exactly.

@@ -1,5 +1,7 @@
 include = ["signoff/subotica_icp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# about 160,000 placed cells: every tool gets three times its usual time-out
+patience = 3
 
 [files]
 synth = "build/subotica_icp/results/asap7/subotica_icp/base/1_2_yosys.v"

@@ -1139,6 +1139,13 @@ module subotica_icp_tb;
     end
     cfg_expect(ADDR_GATE, 32'h0, "GATE after a reset in test mode");
 
+    // Every unit leaves reset when rst_core_n rises in test mode, so whole
+    // cases give the model's outputs there too: edges passes the reference
+    // path and a correspondence pass, and normals gives every engine jobs in
+    // turn.
+    run_case("edges", 1'b0, 1'b0, 1'b0);
+    run_case("normals", 1'b0, 1'b0, 1'b0);
+
     // the register port in test mode, and its reset there
     cfg_write(ADDR_YAW, 32'h0000_0323);
     cfg_expect(ADDR_YAW, 32'hffff_ff23, "YAW_COLUMNS written in test mode");
