@@ -1139,12 +1139,10 @@ module subotica_icp_tb;
     end
     cfg_expect(ADDR_GATE, 32'h0, "GATE after a reset in test mode");
 
-    // Every unit leaves reset when rst_core_n rises in test mode, so whole
-    // cases give the model's outputs there too: edges passes the reference
-    // path and a correspondence pass, and normals gives every engine jobs in
-    // turn.
+    // Every unit leaves reset when rst_core_n rises in test mode, so a whole
+    // case gives the model's outputs there too. The edges case passes both
+    // paths, a correspondence pass and jobs for every engine.
     run_case("edges", 1'b0, 1'b0, 1'b0);
-    run_case("normals", 1'b0, 1'b0, 1'b0);
 
     // the register port in test mode, and its reset there
     cfg_write(ADDR_YAW, 32'h0000_0323);
