@@ -81,3 +81,41 @@ the global-route adjustment above is the change for the next run.
 Not run or not measured at this point: the rest of detailed routing, fill,
 the GDS, extraction and every timing figure after global routing, the scan
 shift simulation on the routed netlist, and the whole sign-off run.
+
+Second routing
+==============
+
+Run R2 routed the same tree database (C2) with ``make route`` at commit
+427e0eb, on 15 threads pinned in the Makefile (``ROUTE_THREADS``). It changed
+two things against R1:
+
+- the pre-global-route hook sets the global-route layer adjustment to 0.55,
+  0.45, 0.25, 0.15, 0.15 and 0.25 on M2 to M7, in place of the platform's
+  0.25 on every layer;
+- detailed routing stops after five iterations
+  (``DETAILED_ROUTE_END_ITERATION = 5``), with one round of antenna repair, so
+  that the first pass reaches the GDS in one session.
+
+The re-stitch and the hold repair before global routing gave the same result
+as in R1 (2,834 hold violators, 15.001 ps after the repair, 539 s).
+
+Global routing
+--------------
+
+No overflow. The demand on M2 fell by a third and on M3 by a fifth; M4 to M6
+took it:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              543615        309232           56.88%             0 /  0 /  0
+   M3              882789        418514           47.41%             0 /  0 /  0
+   M4             1039529        373704           35.95%             0 /  0 /  0
+   M5             1129465        176109           15.59%             0 /  0 /  0
+   M6              769147        120598           15.68%             0 /  0 /  0
+   M7              471496          6187            1.31%             0 /  0 /  0
+   Total          4836041       1404344           29.04%             0 /  0 /  0
+
+Against R1: M2 465,784 to 309,232, M3 515,138 to 418,514, M4 268,486 to
+373,704, M5 80,541 to 176,109, M6 71,311 to 120,598. The stage took 22.8
+minutes (R1: 24.0).
