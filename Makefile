@@ -190,10 +190,12 @@ ci:
 
 # everything to GDS and the views, the whole sign-off run, then the project's own checks
 SIGNOFF_OUT := build/signoff/subotica_icp
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_ARGS ?=
 
 signoff: views
 	@status=0; \
-	signoff run signoff/subotica_icp.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/subotica_icp.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	DB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT=$(BUILD)/timing_final PROPAGATED=1 \
 	  openroad -no_splash -exit scripts/report_timing.tcl > $(BUILD)/timing_final.log 2>&1 || status=1; \
 	$(PYTHON) scripts/timing_triage.py $(BUILD)/timing_final --loop --clocks || status=1; \
