@@ -119,3 +119,22 @@ took it:
 Against R1: M2 465,784 to 309,232, M3 515,138 to 418,514, M4 268,486 to
 373,704, M5 80,541 to 176,109, M6 71,311 to 120,598. The stage took 22.8
 minutes (R1: 24.0).
+
+Detailed routing
+----------------
+
+The first iteration took 52.5 minutes (R1: 55.1) at a peak of 44.9 GB and
+left 29,145 violations against R1's 38,335. M2 eolKeepOut fell from 10,965
+to 7,854 and M2 shorts from 3,927 to 1,825; M5 and M6 now carry 96 and 68 mm
+of wire against 44 and 41:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 29145.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5 ...
+   EOL                  0      0   1076      0    201      0    171      0     23
+   Metal Spacing      326      0    608      0   1438      0    647      0    210
+   Recheck             36      0   5762      0   3675      0   1011      0    167
+   Short                0      3   1825     47    895     38    475     39    178
+   eolKeepOut           0      0   7854      0    675      0    801      0     96
+   [INFO DRT-0267] cpu time = 11:24:23, elapsed time = 00:52:29, memory = 40994.56 (MB), peak = 44890.82 (MB)
