@@ -138,3 +138,19 @@ of wire against 44 and 41:
    Short                0      3   1825     47    895     38    475     39    178
    eolKeepOut           0      0   7854      0    675      0    801      0     96
    [INFO DRT-0267] cpu time = 11:24:23, elapsed time = 00:52:29, memory = 40994.56 (MB), peak = 44890.82 (MB)
+
+The second iteration took 75 minutes (R1: 68) at a peak of 47.8 GB, and left
+3,912 violations against R1's 6,003, of them 1,245 M2 eolKeepOut and 565 M3
+spacing:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3912.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     89      0     44      0      4      0
+   EOL                  0    214     28      0     34      0      3      0      0
+   Metal Spacing       76     75    565      0     72      0     22      0      1
+   Recheck             17    451    294      0     23      0      0      0      0
+   Short                0    106    273      0     19      0      2      0      0
+   eolKeepOut           0   1245     87      0    153      0     15      0      0
+   [INFO DRT-0267] cpu time = 16:05:30, elapsed time = 01:15:15, memory = 43034.75 (MB), peak = 47752.62 (MB)
