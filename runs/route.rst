@@ -154,3 +154,18 @@ spacing:
    Short                0    106    273      0     19      0      2      0      0
    eolKeepOut           0   1245     87      0    153      0     15      0      0
    [INFO DRT-0267] cpu time = 16:05:30, elapsed time = 01:15:15, memory = 43034.75 (MB), peak = 47752.62 (MB)
+
+The third iteration took 54 minutes and left 2,471 violations (R1: 4,504),
+a fall of 37% against R1's 25%:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 2471.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     V6
+   CutSpcTbl            0      0      0      0     73      0     24      0      4      1
+   EOL                  0    124      0     19      0     28      0      4      0      0
+   Metal Spacing       48     33      0    377      0     52      0     12      0      0
+   Recheck              8    300      0    198      0     19      0      0      0      0
+   Short                0     88      2    201      1     17      0      1      0      0
+   eolKeepOut           0    642      0     60      0    123      0     12      0      0
+   [INFO DRT-0267] cpu time = 10:48:34, elapsed time = 00:53:46, memory = 42108.77 (MB), peak = 47752.62 (MB)
