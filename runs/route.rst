@@ -169,3 +169,32 @@ a fall of 37% against R1's 25%:
    Short                0     88      2    201      1     17      0      1      0      0
    eolKeepOut           0    642      0     60      0    123      0     12      0      0
    [INFO DRT-0267] cpu time = 10:48:34, elapsed time = 00:53:46, memory = 42108.77 (MB), peak = 47752.62 (MB)
+
+The fourth iteration, a repair of the marked regions only, took 28 minutes and
+left 152; the fifth took 14.5 minutes and left 24; the router's closing pass
+over the guide tiles took 3 minutes and left 2, both M3 spacing against VSS:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 152.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 2.
+   Viol/Layer          M3
+   Metal Spacing        2
+   violation type: Metal Spacing
+           srcs: net:VSS net:net39837
+           bbox = (228.2400, 127.4090) - (228.2580, 127.4230) on Layer M3
+   violation type: Metal Spacing
+           srcs: net:VSS net:net39965
+           bbox = (206.6040, 63.1970) - (206.6220, 63.2110) on Layer M3
+   Took 14309 seconds: detailed_route ... -droute_end_iter 5 -verbose 1 -drc_report_iter_step 5
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Design area 25398 um^2 59% utilization.
+
+Detailed routing took 3 hours 48 minutes on 15 threads with a peak of 48.9 GB
+(the whole stage 4 hours 1 minute). The antenna check found nothing, so the
+one round of antenna repair did not reroute. Since the last two iterations
+took 28 and 15 minutes, the cap of five iterations is what left the two
+markers; the next run should lift it. Filler placement added 173,531
+fillers and decaps (43 s).
