@@ -121,3 +121,14 @@ the last column give the diagnosis and the change that followed.
      - not measured
      - not measured
      - ``route.rst``
+   * - R2
+     - 427e0eb
+     - global and detailed routing (capped at five iterations), fill, GDS
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - +15.0 (placement parasitics, before global routing)
+     - 0 (global route)
+     - 29,145, 3,912, 2,471, 152 and 24 after the five iterations, 2 at the end (router)
+     - see ``signoff.csv``
+     - 25,398 um2 with the macros (flow, 59%)
+     - ``route.rst``

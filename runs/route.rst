@@ -198,3 +198,38 @@ one round of antenna repair did not reroute. Since the last two iterations
 took 28 and 15 minutes, the cap of five iterations is what left the two
 markers; the next run should lift it. Filler placement added 173,531
 fillers and decaps (43 s).
+
+Final stage and views
+---------------------
+
+``make signoff THREADS=15 SIGNOFF_ARGS=--record`` then ran the final stage on
+the routed database: fill (26 s), the flow's final report with extraction
+(17.8 minutes), the GDS merge (41 s), and the hand-off views (about 3 minutes
+for each Liberty corner, each session extracting again). The flow's cell
+report of ``6_final.odb``:
+
+::
+
+   Macro                                     9    4915.68
+   Fill cell                            173531   17321.58
+   Tap cell                               5291     154.29
+   Clock buffer                           2105     920.44
+   Timing Repair Buffer                  23000    1947.55
+   Inverter                              19911     882.10
+   Clock inverter                          835     124.57
+   Clock gate cell                         346      95.85
+   Sequential cell                       15993    5829.48
+   Multi-Input combinational cell        91829   10522.94
+   Total                                332957   42719.29
+
+That is 154,126 cells without fill, taps and macros, on 20,328 um2. The
+flow's own drop analysis, which feeds the grid at its own default points and
+not at ``signoff/power_sources.toml``, read 9.13% on VDD and 7.59% on VSS
+at the slow corner with 0.601 W of vectorless power; sign-off's ``ir``
+check is the figure that counts.
+
+``runs/R2_routing.png`` is the flow's final routing image
+(``final_routing.webp.png`` of the final report), reduced with
+``convert final_routing.webp.png -resize 760x -colors 64``.
+``runs/R2_final.png`` comes from ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py`` on ``6_final.odb``.
