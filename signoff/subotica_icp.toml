@@ -33,6 +33,17 @@ reason = "scan flip-flops are swapped in and stitched into 16 chains on the plac
 [power]
 workload = "test=workload"
 
+# ports that the interface specification leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["m_nrm_tdata[112]", "m_nrm_tdata[113]", "m_nrm_tdata[114]", "m_nrm_tdata[115]", "m_nrm_tdata[116]", "m_nrm_tdata[117]", "m_nrm_tdata[118]", "m_nrm_tdata[119]", "m_nrm_tdata[120]", "m_nrm_tdata[121]", "m_nrm_tdata[122]", "m_nrm_tdata[123]", "m_nrm_tdata[124]", "m_nrm_tdata[125]", "m_nrm_tdata[126]", "m_nrm_tdata[127]"]
+reason = "bits 127:112 of the pixel word are zero on output (interface specification, data words)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_ref_tdata[97]", "s_ref_tdata[98]", "s_ref_tdata[99]", "s_ref_tdata[100]", "s_ref_tdata[101]", "s_ref_tdata[102]", "s_ref_tdata[103]", "s_ref_tdata[104]", "s_ref_tdata[105]", "s_ref_tdata[106]", "s_ref_tdata[107]", "s_ref_tdata[108]", "s_ref_tdata[109]", "s_ref_tdata[110]", "s_ref_tdata[111]", "s_ref_tdata[112]", "s_ref_tdata[113]", "s_ref_tdata[114]", "s_ref_tdata[115]", "s_ref_tdata[116]", "s_ref_tdata[117]", "s_ref_tdata[118]", "s_ref_tdata[119]", "s_ref_tdata[120]", "s_ref_tdata[121]", "s_ref_tdata[122]", "s_ref_tdata[123]", "s_ref_tdata[124]", "s_ref_tdata[125]", "s_ref_tdata[126]", "s_ref_tdata[127]"]
+reason = "the reference stream reuses the pixel word: bits 127:112 are ignored on input (interface specification, data words), and the band memories keep no tag of a reference point, bits 111:97 (specification, memories)"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"

@@ -7,14 +7,14 @@ Gauss-Newton iteration against the previous frame. It is hardened as one flat
 ASAP7 block, `subotica_icp`, with a 1.125 GHz core clock, three normal engines
 and nine SRAM macros.
 
-![Run R1 after global routing: flip-flops by unit, macro row on the north edge](runs/R1_placement.png)
+![Run R2, routed: the flow's final routing image](runs/R2_routing.png)
 
-The picture is the block of run R1 after the clock tree and global routing
-(257.6 x 171.7 um), with the flip-flops of each unit in their own colour: the
-window blue, the point queues and the collector cyan, the engines purple, the
-projection orange, the normal-equation unit red, the association pink, the
-band brown and the registers green. Other cells are grey, and the nine macros
-stand in one row along the north edge.
+The picture is the routed block of run R2 (257.6 x 171.7 um), the flow's own
+final routing image reduced in size (`runs/route.rst` gives the command): the
+nine macros stand in one row along the north edge, the stream ports are on
+the south edge and the clock, reset, register and scan ports on the west
+edge. `runs/R2_final.png` shows the same database with the flip-flops of each
+unit in their own colour.
 
 The specification is `doc/specification.rst`, the ports, registers and
 protocols are in `doc/interface.rst`, and the review findings, their tests and
@@ -24,28 +24,32 @@ needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (table in `runs/README.rst`). The
-block has not finished detailed routing, so nothing here is signed off, and
-the timing figures use placement or global-route parasitics.
+Figures come from the runs in `runs/` (table in `runs/README.rst`). Run R2
+routed the frozen RTL to GDS with the flow at commit 427e0eb, and
+`make signoff` ran the whole sign-off on it at commit 39a65de
+(`build/signoff/subotica_icp`, figures in `runs/signoff.csv`). The block is
+not signed off: the verdict is SIGNOFF FAIL, with the misses below and in
+`signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | after the tree: WNS -9.2 ps over 144 endpoints (flow, both corners), -52.1 ps and -8.47 ns TNS at SS (`make timing`); -115 ps at global route, not repaired | C2, R1 |
-| micro-rotation loop, each engine | single-cycle, no exception | +1.0, -0.8, -1.8 ps after the tree, SS, placement parasitics | C2 |
-| hold at SS and FF | 8 ps uncertainty | met to the 15 ps margin before global routing, placement parasitics | R1 |
-| clk_cfg | 200 MHz, 150 ps uncertainty | no failing clk_cfg register path after the tree | C2 |
-| stream and register ports | 400 / 355 ps, 2.5 ns | constrained against the mean clock arrival; judged by sign-off on the routed block | |
-| modes | func, scan shift at 200 MHz | both constrained; shift not yet timed on a built tree | |
-| clock tree | port registers within 30 ps or 5% of the mean | register insertion 465.8 to 595.9 ps, spread 130 ps | C2 |
-| correspondence throughput | 4.0 cycles at most | 4.000 cycles | bench `workload`, d81b42c |
-| normal throughput | 160 cycles per engine at most | 52.47 cycles x 3 engines = 157.4 | bench `workload`, d81b42c |
-| outline | 1.5:1 at 53% | 257.6 x 171.7 um die (44,232 um2), aspect 1.500, 52.79% | P4 |
-| pins, layers, reserved M7 tracks | as the specification's floorplan | `scripts/check_floorplan.py` passes | P4 |
-| SLVT share | 28% of cells at most | 0.4% of 143,883 cells | P4 |
-| routing | no overflow, no violation | global route: no overflow, 25.6% usage; detailed route: 38,335, 6,003 and 4,504 violations after the first three iterations, not finished | R1 |
-| static IR drop | 3% per rail | not measured; feed points at the top's M8 crossings are set | |
-| size | about 50,000 cells planned | 134,469 synthesized, 143,883 placed, 159,879 after the tree | P4, C2 |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass at d81b42c, and crossings passes on the placed database of run P3; the full run needs the routed block | d81b42c, 2df01fd |
+| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | -159.7 ps, 2,193 of 32,800 endpoints, -78.06 ns TNS (sign-off, extracted); FF met; the stage after the tree was not repaired | R2 |
+| micro-rotation loop, each engine | single-cycle, no exception | see `runs/signoff.csv` and `build/timing_final/loop.txt`; +1.0, -0.8, -1.8 ps after the tree with placement parasitics | R2, C2 |
+| hold at SS, TT and FF | 8 ps uncertainty | -13.9 ps (SS), -10.3 ps (TT), -10.7 ps (FF), 4 to 8 endpoints, all scan inputs | R2 |
+| clk_cfg | 200 MHz, 150 ps uncertainty | inside the slack figures above; its paths were not read separately | R2 |
+| stream and register ports | 400 / 355 ps, 2.5 ns | constrained against the mean clock arrival; inside the slack figures above, not read separately | R2 |
+| modes | func, scan shift at 200 MHz | both timed by sign-off at SS, TT and FF; shift hold misses as in func | R2 |
+| clock tree | port registers within 30 ps or 5% of the mean | see `signoff/pending` (clocks); 130 ps register spread after the tree | R2, C2 |
+| correspondence throughput | 4.0 cycles at most | 4.000 cycles | bench `workload`, R2 sign-off |
+| normal throughput | 160 cycles per engine at most | 52.47 cycles x 3 engines = 157.4 | bench `workload`, R2 sign-off |
+| outline | 1.5:1 at 53% | 257.6 x 171.7 um die (44,232 um2), aspect 1.500, 52.79% at placement, 59% after routing (flow) | P4, R2 |
+| pins, layers, reserved M7 tracks | as the specification's floorplan | `scripts/check_floorplan.py` passes on the placed database; sign-off's grid and placement checks pass on the routed one | P4, R2 |
+| SLVT share | 28% of cells at most | 2.9% of 154,126 cells | R2 |
+| routing | no violation | router: 2 M3 spacing markers after five iterations (capped); sign-off `drc` and `routing`: see `signoff/pending` | R2 |
+| LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
+| static IR drop | 3% per rail | see `signoff/pending` (ir) | R2 |
+| size | about 50,000 cells planned | 134,469 synthesized, 154,126 placed and routed | R2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every miss is listed in `signoff/pending` | R2 |
 
 ## Building and testing
 
@@ -72,31 +76,29 @@ the project's sign-off and is not part of this repository.
 ## Status
 
 The RTL, model, bench, constraints and flow are complete at full size, with
-three engines and all nine macros, and the RTL is frozen. The bench passes
-bit-exact against the model in all twelve runs, and the coverage and mutation
-checks pass at d81b42c. The
-four-state reset simulation and the scan shift simulation through all 16
-chains pass. The flow has run through the clock tree and global routing.
+three engines and all nine macros, and the RTL is frozen at d81b42c. The
+block has been routed to GDS (run R2), the hand-off views are written, and
+`make signoff` has run end to end. The bench passes bit-exact against the
+model in all 16 runs, coverage and mutants pass with no survivor, the
+gate-level runs, equivalence, LVS, crossings, power and the placement, grid
+and macro checks pass on the routed block.
 
 Open (every item is in `signoff/pending`):
 
-- Detailed routing of run R1 left 38,335 violations after its first
-  iteration, 6,003 after its second and 4,504 after its third, nearly all on
-  M2 and M3, and had not finished at this commit.
-  GDS, hand-off views and the whole `make signoff` run have not been made.
-- Setup after the tree misses by 9 to 52 ps depending on the parasitics
-  (`runs/clock_tree.rst`). The clock gates hang on the tree builder's macro
-  tree and the ungated registers on a register tree behind delay buffers, so
-  paths between gated and ungated registers share only the root and pay the
-  5% derates on about 450 ps of clock path. Global routing's parasitics put
-  setup at -115 ps, and that repair was skipped in this pass.
-- The register clocks spread over 130 ps, against 30 ps or 5% of the period
-  at port registers.
-- The micro-rotation loop is at 0 ps (+1.0, -0.8, -1.8) after the tree.
-- The block is 2.9 times its planned 50,000 placed cells. The plan's per-unit
-  estimates were low for ASAP7 at this clock; the sign-off bar of 150,000
-  synthesized logic cells is met (134,469).
-- `make signoff` has not run end to end. The static drop is not measured.
-- The mutation check at d81b42c passes its bars with one survivor: the
-  test-mode reset bypass of a single unit inverted. The bench's test-mode
-  reset checks observe the point queue and the registers only.
+- Setup misses by 159.7 ps at SS after extraction, over 2,193 endpoints. The
+  stage after the tree was left unrepaired in this pass and no ECO has run.
+  The clock gates hang on the tree builder's macro tree and the ungated
+  registers on a register tree behind delay buffers, so paths between them
+  share only the root and pay the 5% derates on about 450 ps of clock path
+  (`runs/clock_tree.rst`).
+- Hold misses by up to 13.9 ps at 4 to 8 scan inputs; the hold repair used
+  placement parasitics with a 15 ps margin.
+- Slew: the test_mode input of the 16 scan output gates reaches 1.98 ns, and
+  the scan_out ports have no buffer.
+- Detailed routing was capped at five iterations and left 2 router markers.
+- The block is 3.1 times its planned 50,000 cells (154,126 placed and
+  routed). The plan's per-unit estimates were low for ASAP7 at this clock;
+  the sign-off bar on synthesized logic cells is met.
+- The remaining sign-off items (routing, ir, clocks, sdc, constrained,
+  exceptions, rtl, record) had not reported when this was written; their
+  rows in `signoff/pending` still give the figures from before routing.
