@@ -39,7 +39,7 @@ not signed off: the verdict is SIGNOFF FAIL, with the misses below and in
 | clk_cfg | 200 MHz, 150 ps uncertainty | inside the slack figures above; its paths were not read separately | R2 |
 | stream and register ports | 400 / 355 ps, 2.5 ns | constrained against the mean clock arrival; inside the slack figures above, not read separately | R2 |
 | modes | func, scan shift at 200 MHz | both timed by sign-off at SS, TT and FF; shift hold misses as in func | R2 |
-| clock tree | port registers within 30 ps or 5% of the mean | see `signoff/pending` (clocks); 130 ps register spread after the tree | R2, C2 |
+| clock tree | port registers within 30 ps or 5% of the mean | sign-off `clocks` passes on the routed tree; all registers spread 130 ps after the tree (C2) | R2, C2 |
 | correspondence throughput | 4.0 cycles at most | 4.000 cycles | bench `workload`, R2 sign-off |
 | normal throughput | 160 cycles per engine at most | 52.47 cycles x 3 engines = 157.4 | bench `workload`, R2 sign-off |
 | outline | 1.5:1 at 53% | 257.6 x 171.7 um die (44,232 um2), aspect 1.500, 52.79% at placement, 59% after routing (flow) | P4, R2 |
@@ -80,8 +80,9 @@ three engines and all nine macros, and the RTL is frozen at d81b42c. The
 block has been routed to GDS (run R2), the hand-off views are written, and
 `make signoff` has run end to end. The bench passes bit-exact against the
 model in all 16 runs, coverage and mutants pass with no survivor, the
-gate-level runs, equivalence, LVS, crossings, power and the placement, grid
-and macro checks pass on the routed block.
+gate-level runs, equivalence against the RTL and the synthesized netlist,
+LVS, DRC, crossings, power, clocks, the SDC, constraint and exception checks
+and the placement, grid and macro checks pass on the routed block.
 
 Open (every item is in `signoff/pending`):
 
@@ -99,6 +100,6 @@ Open (every item is in `signoff/pending`):
 - The block is 3.1 times its planned 50,000 cells (154,126 placed and
   routed). The plan's per-unit estimates were low for ASAP7 at this clock;
   the sign-off bar on synthesized logic cells is met.
-- The remaining sign-off items (routing, ir, clocks, sdc, constrained,
-  exceptions, rtl, record) had not reported when this was written; their
-  rows in `signoff/pending` still give the figures from before routing.
+- The sign-off items routing, ir and record had not reported when this was
+  written; their rows in `signoff/pending` still give the figures from
+  before routing.
