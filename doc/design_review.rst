@@ -89,7 +89,8 @@ and the test or run that covers it. Model tests are in
        and the minimum reset length is stated.
      - four-state reset simulation; gate-level runs from random starts
      - ``make reset_sim`` passes 8 of 8 checks, and fails with the engine
-       gate's reset term removed; gate-level runs in ``runs/README.rst``
+       gate's reset term removed; sign-off's gate-level runs from random
+       starts pass on the routed netlist of run R2
    * - R9
      - At a 1:10 interleave and N = 3 the 4-deep queue filled and held back
        tdest 1 beats, 5.33 cycles per correspondence.
