@@ -108,7 +108,8 @@ and the test or run that covers it. Model tests are in
        widened M5 and M6 straps.
      - CI floorplan check; sign-off ``ir``
      - ``scripts/check_floorplan.py`` finds no shape on a reserved M7
-       track (P4); drop in ``runs/README.rst``
+       track (P4), and sign-off's grid check passes on the routed block;
+       static drop 1.93% on VDD and 2.24% on VSS (run R2)
    * - R11
      - Terms saturated to -2^17 give products of 2^34, and 2^17 of them sum
        to 2^51, one past the 52-bit range.

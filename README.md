@@ -47,7 +47,7 @@ not signed off: the verdict is SIGNOFF FAIL, with the misses below and in
 | SLVT share | 28% of cells at most | 2.9% of 154,126 cells | R2 |
 | routing | no violation | router: 2 M3 spacing markers after five iterations (capped); sign-off `drc` and `routing`: see `signoff/pending` | R2 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
-| static IR drop | 3% per rail | see `signoff/pending` (ir) | R2 |
+| static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
 | size | about 50,000 cells planned | 134,469 synthesized, 154,126 placed and routed | R2 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: every miss is listed in `signoff/pending` | R2 |
 
@@ -81,7 +81,7 @@ block has been routed to GDS (run R2), the hand-off views are written, and
 `make signoff` has run end to end. The bench passes bit-exact against the
 model in all 16 runs, coverage and mutants pass with no survivor, the
 gate-level runs, equivalence against the RTL and the synthesized netlist,
-LVS, DRC, crossings, power, clocks, the SDC, constraint and exception checks
+LVS, DRC, crossings, power, static drop, clocks, the SDC, constraint and exception checks
 and the placement, grid and macro checks pass on the routed block.
 
 Open (every item is in `signoff/pending`):
@@ -100,6 +100,6 @@ Open (every item is in `signoff/pending`):
 - The block is 3.1 times its planned 50,000 cells (154,126 placed and
   routed). The plan's per-unit estimates were low for ASAP7 at this clock;
   the sign-off bar on synthesized logic cells is met.
-- The sign-off items routing, ir and record had not reported when this was
+- The sign-off items routing and record had not reported when this was
   written; their rows in `signoff/pending` still give the figures from
   before routing.
