@@ -122,13 +122,13 @@ the last column give the diagnosis and the change that followed.
      - not measured
      - ``route.rst``
    * - R2
-     - 427e0eb
-     - global and detailed routing (capped at five iterations), fill, GDS
-     - see ``signoff.csv``
-     - see ``signoff.csv``
-     - +15.0 (placement parasitics, before global routing)
+     - 427e0eb (sign-off 39a65de)
+     - global and detailed routing (capped at five iterations), fill, GDS, views, whole sign-off
+     - -159.7 (sign-off, extracted, propagated clocks)
+     - -78.06 (2,193 endpoints)
+     - -13.9 (SS), -10.7 (FF), sign-off, 4 to 8 scan inputs
      - 0 (global route)
-     - 29,145, 3,912, 2,471, 152 and 24 after the five iterations, 2 at the end (router)
-     - see ``signoff.csv``
-     - 25,398 um2 with the macros (flow, 59%)
+     - router: 29,145, 3,912, 2,471, 152 and 24 after the five iterations, 2 at the end; sign-off DRC passes (94 of 468 windows)
+     - 154,126
+     - 20,328
      - ``route.rst``
