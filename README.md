@@ -28,8 +28,10 @@ Figures come from the runs in `runs/` (table in `runs/README.rst`). Run R2
 routed the frozen RTL to GDS with the flow at commit 427e0eb, and
 `make signoff` ran the whole sign-off on it at commit 39a65de
 (`build/signoff/subotica_icp`, figures in `runs/signoff.csv`). The block is
-not signed off: the verdict is SIGNOFF FAIL, with the misses below and in
-`signoff/pending`.
+not signed off. The run ended SIGNOFF FAIL: besides the misses below, the
+checks that passed failed on their own pending rows, which are removed since.
+`runs/signoff.csv` holds the run's figures, written by
+`make signoff SIGNOFF_ARGS=--record`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -45,11 +47,11 @@ not signed off: the verdict is SIGNOFF FAIL, with the misses below and in
 | outline | 1.5:1 at 53% | 257.6 x 171.7 um die (44,232 um2), aspect 1.500, 52.79% at placement, 59% after routing (flow) | P4, R2 |
 | pins, layers, reserved M7 tracks | as the specification's floorplan | `scripts/check_floorplan.py` passes on the placed database; sign-off's grid and placement checks pass on the routed one | P4, R2 |
 | SLVT share | 28% of cells at most | 2.9% of 154,126 cells | R2 |
-| routing | no violation | router: 2 M3 spacing markers after five iterations (capped); sign-off `drc` and `routing`: see `signoff/pending` | R2 |
+| routing | no violation | 2 M3 spacing markers against VSS, the router's last two after five iterations (capped); sign-off `drc` passes | R2 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
 | size | about 50,000 cells planned | 134,469 synthesized, 154,126 placed and routed | R2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every miss is listed in `signoff/pending` | R2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks passed and 15 failed only on their own pending rows (removed since); open: structure (passes since with the ports of the interface specification under `[[allow]]`, by `signoff run --only structure`), routing, slack and electrical | R2 |
 
 ## Building and testing
 
@@ -100,6 +102,3 @@ Open (every item is in `signoff/pending`):
 - The block is 3.1 times its planned 50,000 cells (154,126 placed and
   routed). The plan's per-unit estimates were low for ASAP7 at this clock;
   the sign-off bar on synthesized logic cells is met.
-- The sign-off items routing and record had not reported when this was
-  written; their rows in `signoff/pending` still give the figures from
-  before routing.
