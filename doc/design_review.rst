@@ -63,9 +63,9 @@ and the test or run that covers it. Model tests are in
      - The merged form is the specified one; shifter selects are one-hot and
        registered a cycle early; the loop may use SLVT.
      - per-engine loop slack report at the slow corner
-     - loop slack +1.0, -0.8 and -1.8 ps for engines 0 to 2 after the
-       tree (run C2, placement parasitics); the extracted figure is in
-       ``runs/README.rst``
+     - loop slack +16.1, +7.8 and +7.8 ps for engines 0 to 2 at the slow
+       corner with sign-off's extracted parasitics (run R2); +1.0, -0.8 and
+       -1.8 ps after the tree with placement parasitics (run C2)
    * - R6
      - A short core reset after a read's acknowledge let the core see the
        request again and pulse ``cfg_ack`` twice.

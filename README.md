@@ -36,12 +36,12 @@ checks that passed failed on their own pending rows, which are removed since.
 | target | required | measured | run |
 |---|---|---|---|
 | clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | -159.7 ps, 2,193 of 32,800 endpoints, -78.06 ns TNS (sign-off, extracted); FF met; the stage after the tree was not repaired | R2 |
-| micro-rotation loop, each engine | single-cycle, no exception | see `runs/signoff.csv` and `build/timing_final/loop.txt`; +1.0, -0.8, -1.8 ps after the tree with placement parasitics | R2, C2 |
+| micro-rotation loop, each engine | single-cycle, no exception | +16.1, +7.8 and +7.8 ps at SS with sign-off's extracted parasitics (`make signoff`, `scripts/report_timing.tcl`) | R2 |
 | hold at SS, TT and FF | 8 ps uncertainty | -13.9 ps (SS), -10.3 ps (TT), -10.7 ps (FF), 4 to 8 endpoints, all scan inputs | R2 |
 | clk_cfg | 200 MHz, 150 ps uncertainty | inside the slack figures above; its paths were not read separately | R2 |
 | stream and register ports | 400 / 355 ps, 2.5 ns | constrained against the mean clock arrival; inside the slack figures above, not read separately | R2 |
 | modes | func, scan shift at 200 MHz | both timed by sign-off at SS, TT and FF; shift hold misses as in func | R2 |
-| clock tree | port registers within 30 ps or 5% of the mean | sign-off `clocks` passes on the routed tree; all registers spread 130 ps after the tree (C2) | R2, C2 |
+| clock tree | port registers within 30 ps or 5% of the mean | sign-off `clocks` passes on the routed tree; all 15,921 clk_core registers: insertion 373.6 to 466.9 ps, a spread of 93.3 ps (extracted, SS) | R2 |
 | correspondence throughput | 4.0 cycles at most | 4.000 cycles | bench `workload`, R2 sign-off |
 | normal throughput | 160 cycles per engine at most | 52.47 cycles x 3 engines = 157.4 | bench `workload`, R2 sign-off |
 | outline | 1.5:1 at 53% | 257.6 x 171.7 um die (44,232 um2), aspect 1.500, 52.79% at placement, 59% after routing (flow) | P4, R2 |
