@@ -233,3 +233,58 @@ check is the figure that counts.
 ``convert final_routing.webp.png -resize 760x -colors 64``.
 ``runs/R2_final.png`` comes from ``scripts/layout_boxes.tcl`` and
 ``scripts/layout_picture.py`` on ``6_final.odb``.
+
+Sign-off of R2
+--------------
+
+``make signoff`` ran the whole ``signoff run`` (1 hour 22 minutes at
+``-j 15``) and then the project's own checks. The run's last line:
+
+::
+
+   SIGNOFF FAIL subotica_icp (not signed off): 7 passed; failed: gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, record; open: structure, routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every check in the failed list failed only on its own pending row, written
+before the block was routed ("nothing fails under the pending row"); those
+rows are removed. The open items:
+
+::
+
+   fail constant_output: 16 constant outputs not listed under [[allow]] what = "constant_output": m_nrm_tdata[112] ...
+   fail unread_input: 31 unread inputs not listed under [[allow]] what = "unread_input": s_ref_tdata[100] ...
+   fail rules/Metal_Spacing/M3: 2 in .../routing/violations.txt: VSS and net39837 at 228.249 127.416 um, VSS and net39965 at 206.613 63.204 um
+   fail setup/func/SS: -0.1597 ns (at least 0), u_neq.token[11]$_SDFF_PP0_/QN to u_neq.g_group[4].g_slot[1].low_value[23]$_DFF_P_/D; 2193 of 32800 endpoints miss, by 78.06 ns in all
+   fail hold/func/SS: -0.013853 ns (at least 0), u_window.meta_column[5]$_DFF_P_/QN to u_window.job_valid$_SDFFE_PP0P_/SI; 4 of 32750 endpoints miss, by 0.02826 ns in all
+   fail hold/func/FF: -0.010664 ns (at least 0), u_window.meta_column[5]$_DFF_P_/QN to u_window.job_valid$_SDFFE_PP0P_/SI; 8 of 32750 endpoints miss, by 0.03323 ns in all
+   fail slew/func/SS: 142 pins over; worst scan_out_gate_14/B 1.978 ns (at most 0.32), scan_out_gate_12/B 1.973 ns (at most 0.32)
+   fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+
+The constant and unread port bits are those that the interface specification
+leaves zero or ignored; with them under ``[[allow]]``, ``signoff run --only
+structure`` passes. Static drop, with the 760 feed points a rail, read 1.93%
+on VDD and 2.24% on VSS; DRC ran on 94 of the die's 468 windows.
+
+The project's timing report on sign-off's slow-corner SPEF gave the same
+setup figure and, by unit:
+
+::
+
+   func SS: WNS -159.7 ps, TNS -78059.3 ps, hold WNS -13.9 ps
+   unit              failing  worst ps     TNS ps
+   u_neq                 986    -159.7   -49054.9
+   g_engine[0]            79    -111.4    -2422.5
+   u_window              671    -100.7   -21652.5
+   u_proj                222     -38.6    -2404.9
+   u_assoc               149     -36.7    -1847.5
+   micro-rotation loop
+     engine 0: 16.1 ps over 54 registers, met
+     engine 1: 7.8 ps over 54 registers, met
+     engine 2: 7.8 ps over 54 registers, met
+   clock clk_core: 15921 register sinks, insertion 373.6 to 466.9 ps, spread 93.3 ps
+
+Setup after extraction is 45 ps worse than the -115 ps that global routing's
+parasitics gave, where the routers' results elsewhere came out better: no
+repair ran after the tree stage, and the hold buffers and the re-stitch moved
+cells after that repair. The normal-equation unit holds 45% of the failing
+endpoints and 63% of the TNS. ``check_floorplan`` passed on ``6_final.odb``
+(SLVT 2.9% of 154,126 cells), and the four-state reset simulation passed.
