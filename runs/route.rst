@@ -283,8 +283,9 @@ setup figure and, by unit:
    clock clk_core: 15921 register sinks, insertion 373.6 to 466.9 ps, spread 93.3 ps
 
 Setup after extraction is 45 ps worse than the -115 ps that global routing's
-parasitics gave, where the routers' results elsewhere came out better: no
-repair ran after the tree stage, and the hold buffers and the re-stitch moved
-cells after that repair. The normal-equation unit holds 45% of the failing
+parasitics gave. No setup repair ran after the tree stage; the re-stitch, the
+hold repair and the legalisation before global routing changed the netlist
+and moved cells after it. How much of the 45 ps each part gives was not
+measured. The normal-equation unit holds 45% of the failing
 endpoints and 63% of the TNS. ``check_floorplan`` passed on ``6_final.odb``
 (SLVT 2.9% of 154,126 cells), and the four-state reset simulation passed.
