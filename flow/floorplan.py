@@ -190,9 +190,10 @@ def main():
     if narrowest < CHANNEL_MIN:
         sys.exit(f"floorplan: channel of {narrowest:.3f} um is under {CHANNEL_MIN} um")
 
-    # reserved M7 tracks
-    first = math.ceil((core_llx - M7_OFFSET) / (M7_PITCH * RESERVED_EVERY))
-    last = math.floor((core_urx - M7_OFFSET) / (M7_PITCH * RESERVED_EVERY))
+    # reserved M7 tracks, blocked from die edge to die edge: run R2 routed a
+    # port's net on one in the margin below the core
+    first = math.ceil((M7_WIDTH / 2 - M7_OFFSET) / (M7_PITCH * RESERVED_EVERY))
+    last = math.floor((die_width - M7_WIDTH / 2 - M7_OFFSET) / (M7_PITCH * RESERVED_EVERY))
     track_first = M7_OFFSET + first * M7_PITCH * RESERVED_EVERY
     track_count = last - first + 1
     log.append(f"reserved M7 tracks  {track_count}, x = {track_first:.3f} + k * {M7_PITCH * RESERVED_EVERY:.3f} um")
@@ -226,8 +227,8 @@ def main():
         out.write(f"set track_pitch {M7_PITCH * RESERVED_EVERY:.3f}\n")
         out.write(f"set track_count {track_count}\n")
         out.write(f"set track_width {M7_WIDTH:.3f}\n")
-        out.write(f"set track_bottom {core_lly:.3f}\n")
-        out.write(f"set track_top {core_ury:.3f}\n")
+        out.write(f"set track_bottom 0.000\n")
+        out.write(f"set track_top {die_height:.3f}\n")
         out.write(TRACK_TCL)
 
     with open(os.path.join(args.output, "floorplan.log"), "w") as out:

@@ -231,6 +231,29 @@ def inner():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 shapes.append((bterm.getName(), box.getTechLayer().getName(), box))
+    # signal wires from M7 up, once the block is routed; the M7 enclosures
+    # of V6 vias are left out, since an M7 segment meets each of them
+    supply_shapes = len(shapes)
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    for part in via.getBoxes():
+                        layer = part.getTechLayer()
+                        if layer is not None and layer.getName() in ("V7", "M8", "V8", "M9"):
+                            shapes.append((net.getName(), layer.getName(), part))
+                elif path_shape.layer.getName() in ("M7", "M8", "M9"):
+                    shapes.append((net.getName(), path_shape.layer.getName(),
+                                   odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
     top = [name for name, layer, box in shapes if layer in ("M8", "M9", "V7", "V8")]
     top += [f"obstruction" for obstruction in block.getObstructions()
             if obstruction.getBBox().getTechLayer().getName() in ("M8", "M9")]
@@ -247,24 +270,25 @@ def inner():
                 on_track.append(f"{name} {x0:.3f}-{x1:.3f}")
                 break
     check.expect(not on_track, f"no shape of the block on a reserved M7 track ({len(on_track)}{': ' + ', '.join(on_track[:3]) if on_track else ''})")
-    m7_pins = sum(1 for name, layer, box in shapes if layer == "M7")
+    m7_pins = sum(1 for name, layer, box in shapes[:supply_shapes] if layer == "M7")
     check.expect(m7_pins > 0, f"M7 supply straps present ({m7_pins} shapes)")
+    die = block.getDieArea()
+    die_lly, die_ury, die_urx = um(block, die.yMin()), um(block, die.yMax()), um(block, die.xMax())
     covered = set()
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
         if box.getTechLayer().getName() != "M7":
             continue
         center = um(block, (box.xMin() + box.xMax()) / 2)
-        if um(block, box.yMin()) <= core_lly + 1e-3 and um(block, box.yMax()) >= core_ury - 1e-3:
+        if um(block, box.yMin()) <= die_lly + 1e-3 and um(block, box.yMax()) >= die_ury - 1e-3:
             covered.add(round((center - RESERVED_FIRST) / RESERVED_PITCH, 3))
     expected = set()
-    k = int((core_llx - RESERVED_FIRST) // RESERVED_PITCH)
-    while RESERVED_FIRST + k * RESERVED_PITCH <= core_urx:
-        if RESERVED_FIRST + k * RESERVED_PITCH >= core_llx:
-            expected.add(float(k))
+    k = 0
+    while RESERVED_FIRST + k * RESERVED_PITCH + M7_HALF_WIDTH <= die_urx:
+        expected.add(float(k))
         k += 1
     missing = expected - covered
-    check.expect(not missing, f"obstructions over every reserved M7 track in the core ({len(expected) - len(missing)} of {len(expected)})")
+    check.expect(not missing, f"obstructions over every reserved M7 track from die edge to die edge ({len(expected) - len(missing)} of {len(expected)})")
 
     # scan chains
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]

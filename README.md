@@ -45,7 +45,7 @@ checks that passed failed on their own pending rows, which are removed since.
 | correspondence throughput | 4.0 cycles at most | 4.000 cycles | bench `workload`, R2 sign-off |
 | normal throughput | 160 cycles per engine at most | 52.47 cycles x 3 engines = 157.4 | bench `workload`, R2 sign-off |
 | outline | 1.5:1 at 53% | 257.6 x 171.7 um die (44,232 um2), aspect 1.500, 52.79% at placement, 59% after routing (flow) | P4, R2 |
-| pins, layers, reserved M7 tracks | as the specification's floorplan | `scripts/check_floorplan.py` passes on the placed database; sign-off's grid and placement checks pass on the routed one | P4, R2 |
+| pins, layers, reserved M7 tracks | as the specification's floorplan | pins, layers and M8/M9 pass; one M7 segment of m_nrm_tdata[84] lies on a reserved track in the die margin below the core, found once `scripts/check_floorplan.py` read the routed wires; sign-off's grid and placement checks pass | R2 |
 | SLVT share | 28% of cells at most | 2.9% of 154,126 cells | R2 |
 | routing | no violation | 2 M3 spacing markers against VSS, the router's last two after five iterations (capped); sign-off `drc` passes | R2 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
@@ -99,6 +99,9 @@ Open (every item is in `signoff/pending`):
 - Slew: the test_mode input of the 16 scan output gates reaches 1.98 ns, and
   the scan_out ports have no buffer.
 - Detailed routing was capped at five iterations and left 2 router markers.
+- One signal segment uses a reserved M7 track in the die margin; the
+  floorplan now blocks the reserved tracks from die edge to die edge, which
+  the next run takes from the floorplan on.
 - The block is 3.1 times its planned 50,000 cells (154,126 placed and
   routed). The plan's per-unit estimates were low for ASAP7 at this clock;
   the sign-off bar on synthesized logic cells is met.
