@@ -289,3 +289,20 @@ and moved cells after it. How much of the 45 ps each part gives was not
 measured. The normal-equation unit holds 45% of the failing
 endpoints and 63% of the TNS. ``check_floorplan`` passed on ``6_final.odb``
 (SLVT 2.9% of 154,126 cells), and the four-state reset simulation passed.
+
+The scan shift simulation then passed through all 16 chains of the routed
+netlist (1,189 shift cycles at 200 MHz, 627 s in Icarus, zero delay), and
+``make signoff`` ended with status 1, from the sign-off verdict:
+
+::
+
+   15    clk_cfg        81  pass
+   1189 shift cycles at 200 MHz, netlist 32 s, compile 24 s, simulation 627 s
+   scan shift PASS
+   make: *** [Makefile:197: signoff] Error 1
+
+``check_floorplan`` passed in this run, but it then read only special wires
+and pins on M7. Extended to the routed wires, it finds one M7 segment of
+``m_nrm_tdata[84]`` on a reserved track in the die margin below the core,
+where the reserved-track obstructions stopped (``signoff/pending``,
+``reserved_m7_tracks``).

@@ -82,7 +82,9 @@ three engines and all nine macros, and the RTL is frozen at d81b42c. The
 block has been routed to GDS (run R2), the hand-off views are written, and
 `make signoff` has run end to end. The bench passes bit-exact against the
 model in all 16 runs, coverage and mutants pass with no survivor, the
-gate-level runs, equivalence against the RTL and the synthesized netlist,
+gate-level runs, the scan shift through all 16 chains of the routed
+netlist, the four-state reset simulation, equivalence against the RTL and
+the synthesized netlist,
 LVS, DRC, crossings, power, static drop, clocks, the SDC, constraint and exception checks
 and the placement, grid and macro checks pass on the routed block.
 
