@@ -51,7 +51,7 @@ checks that passed failed on their own pending rows, which are removed since.
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
 | size | about 50,000 cells planned | 134,469 synthesized, 154,126 placed and routed | R2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks passed and 15 failed only on their own pending rows (removed since); open: structure (passes since with the ports of the interface specification under `[[allow]]`, by `signoff run --only structure`), routing, slack and electrical | R2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks passed and 19 failed only on their own pending rows (removed since); open: structure (passes since with the ports of the interface specification under `[[allow]]`, by `signoff run --only structure`), routing, slack and electrical | R2 |
 
 ## Building and testing
 
@@ -81,12 +81,11 @@ The RTL, model, bench, constraints and flow are complete at full size, with
 three engines and all nine macros, and the RTL is frozen at d81b42c. The
 block has been routed to GDS (run R2), the hand-off views are written, and
 `make signoff` has run end to end. The bench passes bit-exact against the
-model in all 16 runs, coverage and mutants pass with no survivor, the
-gate-level runs, the scan shift through all 16 chains of the routed
-netlist, the four-state reset simulation, equivalence against the RTL and
-the synthesized netlist,
-LVS, DRC, crossings, power, static drop, clocks, the SDC, constraint and exception checks
-and the placement, grid and macro checks pass on the routed block.
+model in all 16 runs, and coverage and mutants pass with no survivor. On the
+routed block the gate-level runs, the scan shift through all 16 chains, the
+four-state reset simulation, equivalence, LVS, DRC, crossings, power, static
+drop, clocks, the SDC, constraint and exception checks and the placement,
+grid and macro checks pass.
 
 Open (every item is in `signoff/pending`):
 
@@ -94,7 +93,7 @@ Open (every item is in `signoff/pending`):
   stage after the tree was left unrepaired in this pass and no ECO has run.
   The clock gates hang on the tree builder's macro tree and the ungated
   registers on a register tree behind delay buffers, so paths between them
-  share only the root and pay the 5% derates on about 450 ps of clock path
+  share only the root and pay the 5% derates on about 400 ps of clock path
   (`runs/clock_tree.rst`).
 - Hold misses by up to 13.9 ps at 4 to 8 scan inputs; the hold repair used
   placement parasitics with a 15 ps margin.
@@ -107,3 +106,15 @@ Open (every item is in `signoff/pending`):
 - The block is 3.1 times its planned 50,000 cells (154,126 placed and
   routed). The plan's per-unit estimates were low for ASAP7 at this clock;
   the sign-off bar on synthesized logic cells is met.
+
+Known weaknesses, listed and not fixed:
+
+- The four-state reset simulation runs the RTL as Yosys elaborates it
+  (proc only), since Icarus cannot read several of its constructs.
+- The scan shift simulation is zero-delay: it checks the chains' connections
+  and order, not their timing, which sign-off's shift mode judges.
+- Sign-off's DRC ran the deck on 94 of the die's 468 windows, and LVS traced
+  the metal to the cells' pins only, since the kit has no LVS deck.
+- The flow times `scan_en` into clk_cfg registers against the crossing
+  bound, a path that sign-off removes by case analysis; it costs repair
+  effort only.
