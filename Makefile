@@ -4,8 +4,11 @@ export FLOW_HOME
 PYTHON ?= python3
 THREADS ?= 8
 # Detailed routing runs at a pinned thread count, so that it repeats exactly.
-# At 15 threads it took up to 48.9 GB in run R2; 12 are meant to keep it under 40.
-ROUTE_THREADS ?= 12
+# In run R2 it held 41 to 44 GB through each iteration on 15 threads, a level
+# set by the design rather than by the threads, and peaked at 48.9 GB, so the
+# machine needs a swap file beside its 47 GB. 15 threads keep each full
+# iteration near an hour.
+ROUTE_THREADS ?= 15
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
 BUILD := build/subotica_icp
@@ -26,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 SYNTH_INPUTS := $(RTL)
-FLOORPLAN_INPUTS := flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl flow/post_pdn.tcl flow/scan.tcl flow/parasitics.tcl \
+FLOORPLAN_INPUTS := flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl flow/post_pdn.tcl flow/scan.tcl \
 	constraints/func.sdc constraints/common.sdc
 PLACE_INPUTS := flow/post_global_place_skip_io.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/scan.tcl \
 	flow/test_control.tcl

@@ -45,7 +45,7 @@ proc clock_macros_ungated {net} {
 proc clock_macros_attach {} {
   set block [ord::get_db_block]
 
-  # leaf buffers of the ungated tree
+  # ungated leaf nets of clk_core, by the place of their buffer
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -54,7 +54,8 @@ proc clock_macros_attach {} {
     if {![clock_macros_ungated $net]} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set leaves [$net getName] [$iterm getInst]
+        lassign [[$iterm getInst] getLocation] x y
+        dict set leaves [$net getName] [list $net $x $y]
       }
     }
   }
@@ -62,12 +63,6 @@ proc clock_macros_attach {} {
     error "clock_macros: no ungated leaf net of clk_core"
   }
 
-  # Each SRAM gets a leaf buffer of its own beside its clock pin, a sibling of
-  # the nearest ungated leaf buffer on the same parent net. Joined to a leaf
-  # net itself, the line buffer sat 112 um from its leaf buffer, and its late
-  # clock cost 119 ps of hold at its data inputs (run R3, global routing).
-  set core [$block getCoreArea]
-  set index 0
   foreach name $::clock_macros_detached {
     set inst [$block findInst $name]
     set pin [[$inst findITerm clk] getBBox]
@@ -75,34 +70,20 @@ proc clock_macros_attach {} {
     set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best NULL
     set best_distance 0
-    dict for {leaf buffer} $leaves {
-      lassign [$buffer getLocation] x y
+    dict for {leaf entry} $leaves {
+      lassign $entry net x y
       set distance [expr {abs($x - $px) + abs($y - $py)}]
       if {$best eq "NULL" || $distance < $best_distance} {
-        set best $buffer
+        set best $net
         set best_distance $distance
       }
     }
-    set parent [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$best getMaster] "clock_macro_buffer_$index"]
-    set net [odb::dbNet_create $block "clock_macro_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
-    set x [expr {max([$core xMin], min([$core xMax] - 2000, $px))}]
-    set y [expr {max([$core yMin], min([$core yMax] - 1000, $py))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "clock_macros: %s on its own leaf buffer from %s, whose nearest leaf buffer %s is %.1f um away" \
-      $name [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
-    incr index
+    [$inst findITerm clk] connect $best
+    puts [format "clock_macros: %s on %s, %.1f um from its leaf buffer" \
+      $name [$best getName] [ord::dbu_to_microns $best_distance]]
   }
-  global_connect
-  detailed_placement
-  check_placement -verbose
 
-  # long wires to the new leaf buffers
+  # long leaf wires to the SRAMs get buffers
   estimate_parasitics -placement
   repair_clock_nets
 }

@@ -53,8 +53,6 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
-# wire estimates before global routing
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl

@@ -1,6 +1,3 @@
-# the stock step sources the platform's values again
-source $::env(LAYER_PARASITICS_FILE)
-
 # setup repair ahead of the clock tree
 # Timing-driven placement leaves the multiplier and product stages of the
 # window and u_neq up to 50 ps short. Sizing and SLVT swaps on those paths
