@@ -85,9 +85,8 @@ export SKIP_REPORT_METRICS = 1
 # The global-route layer adjustments are set in the pre-global-route hook,
 # heavier on M2 and M3 than the platform's 0.25. The reserved M7 tracks are
 # already closed by obstructions from the grid step.
-# The scan chains are stitched again by leaf clock net before global routing.
-# Setup and hold are then repaired with global-route parasitics, hold for the
-# first time, on the final scan order.
+# Setup and hold are repaired with global-route parasitics, hold for the
+# first time, on the scan order that the tree stage stitched by leaf net.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

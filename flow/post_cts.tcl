@@ -1,11 +1,21 @@
 clock_macros_attach
 
+# Scan order by leaf clock net, ahead of the setup repair. Stitched again in
+# front of global routing, as in run R3, the new shift loads on critical
+# outputs took setup from -30.0 to -79.9 ps with placement parasitics
+# (scripts/grt_steps.tcl), since the 1,096 buffers that the placement's repair
+# had put between those outputs and their SI loads fell away with the old
+# order; here the repair below sees the new order.
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/scan_restitch.tcl
+scan_restitch_by_clock
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
-# Setup only. Hold is repaired once, at global routing, on the scan order
-# that is stitched there.
+# Setup only. Hold is repaired once, at global routing, on the final scan
+# order.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement

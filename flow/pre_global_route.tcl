@@ -1,8 +1,3 @@
-# scan order by leaf clock net
-source $::env(FLOW_DIR)/scan.tcl
-source $::env(FLOW_DIR)/scan_restitch.tcl
-scan_restitch_by_clock
-
 # test controls, after the last legalization of the tree stage
 source $::env(FLOW_DIR)/test_control.tcl
 test_control_repair
