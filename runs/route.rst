@@ -402,3 +402,70 @@ estimate.
 
 The flow at the commit after this record goes back to the platform's signal
 wire estimate, keeping the M5 clock estimate in ``flow/parasitics.tcl``.
+
+Replay of the steps before global routing
+------------------------------------------
+
+``scripts/grt_steps.tcl`` (commit f875a2f) loads R3's tree-stage database
+(``4_cts.odb`` and its SDC) in one session, replays the steps of
+``flow/pre_global_route.tcl`` and the platform's global route one at a time,
+and times setup at SS after each. The pin-access step is left out, so the
+global route finds its own access; R3's own repair started from -143.0 ps
+with it. The session ran single-threaded beside R3's detailed routing.
+
+::
+
+   tree stage end, platform clock wire          wns   -75.4 ps  tns   -15.15 ns  failing   883
+   tree stage end, M5 clock wire                wns   -30.0 ps  tns   -10.54 ns  failing   881
+   after the scan re-stitch                     wns   -79.9 ps  tns   -45.52 ns  failing  2091
+   after the test-control repair                wns   -79.9 ps  tns   -45.52 ns  failing  2091
+   after legalization                           wns   -79.9 ps  tns   -45.52 ns  failing  2091
+   global-route parasitics                      wns  -134.4 ps  tns  -138.18 ns  failing  3377
+
+The 114 ps fall into two steps of about the same size:
+
+- The scan re-stitch costs 50 ps of WNS and 35 ns of TNS, with placement
+  parasitics. On the tree-stage database 1,096 SI pins were driven by a
+  buffer, which the placement's repair had put between a critical output and
+  its shift load or on a long shift wire. The re-stitch connects every SI pin
+  straight to its new predecessor's QN net and removed 366 of those buffers as
+  unloaded, so critical outputs take a shift load again, and no repair ran
+  after it before global routing. The wire is not the cause: ordered
+  nearest-neighbour within each leaf group, the shift wire falls from 76.4 mm
+  (R3's order, median 2.86 um) to 57.5 mm (median 2.11 um, placement's order
+  61.3 mm), and setup after the re-stitch is still -88.8 ps (TNS -53.88 ns).
+- Global-route parasitics cost another 55 ps of WNS and 93 ns of TNS against
+  the placement estimate on the same netlist. On the repaired database the
+  same comparison moved the worst paths' median by 3 ps; the repair had
+  already sized those paths for global-route parasitics.
+
+Fix (commit f875a2f): the re-stitch moves to the tree stage, ahead of its
+setup repair, which then sees the new shift loads, and the groups are
+ordered nearest-neighbour. The global-route gap is left to the repair at
+global routing for now. Run R4 tests both from P5's placed database.
+
+SRAM clock level. ``clock_macros_attach`` now joins each SRAM to the net of
+the tree, within 100 um of its clock pin, whose driver's arrival plus 1 ps a
+micron of wire is nearest the mean clock arrival of the registers that drive
+the SRAM's inputs, one SRAM to a net. Tried on R3's tree-stage database, with
+the SRAMs taken off and joined again, at SS with placement parasitics:
+
+::
+
+   SRAM clock arrival (ps)     before   after   registers at its inputs
+   u_band bank 0 normal        577.6    474.5   489.8
+   u_band bank 0 point         596.7    530.1   486.6
+   u_band bank 1 normal        547.6    475.2   489.8
+   u_band bank 1 point         554.1    477.1   486.6
+   u_band bank 2 normal        573.2    479.3   489.8
+   u_band bank 2 point         546.3    474.1   486.6
+   u_band bank 3 normal        563.7    470.2   489.8
+   u_band bank 3 point         590.4    477.6   486.6
+   line buffer                 599.2    558.6   464.0
+   worst hold slack            -116.3   -63.6
+   worst setup slack           -30.0    -30.0
+
+Seven SRAMs come within 20 ps of their registers. The line buffer stays
+95 ps late: the nets within reach that arrive early enough are 86 um away,
+and the clock-net repair buffers that wire. Bank 0's point memory is 43 ps
+late. Not measured: the fast corner, and the clock slew at the SRAM pins.
