@@ -423,12 +423,16 @@ SRAMs. The tree builder balances the gates on one tree from the port,
 counting each gate's own subtree as its insertion delay, and puts the
 ungated flip-flops on a second tree that starts behind delay buffers at the
 root, so that both kinds arrive together. The SRAMs are taken off the clock
-before the tree is built and joined after it to the leaf net of the ungated
-tree whose buffer is nearest, so that each SRAM is clocked with the
-registers that it exchanges data with and not ahead of them on the gates'
-tree. Before routing, the tree's wires are estimated as M5 (19 ohm/um),
-since the tree is routed on M4 to M7, and its root nets take the builder's
-double-spacing rule.
+before the tree is built and joined after it to a net of the buffered tree,
+within 100 um of their clock pin, whose arrival plus the wire to the pin is
+nearest the mean clock arrival of the registers that drive their inputs, one
+SRAM to a net, so that each SRAM is clocked with the registers that it
+exchanges data with and not ahead of them on the gates' tree. Before
+routing, the tree's wires are estimated as M5 (19 ohm/um), since the tree is
+routed on M4 to M7, and its root nets take the builder's double-spacing
+rule. Once the tree is built, the scan chains are stitched again so that
+flip-flops on one leaf net follow each other, before the stage's setup
+repair.
 
 The two trees share only the root buffer, so a path from an ungated register
 to a gated one gets almost no reconvergence credit and pays the derates on

@@ -1,3 +1,7 @@
+# the ungated registers' tree against the gated registers' (flow/clock_balance.tcl)
+source $::env(FLOW_DIR)/clock_balance.tcl
+clock_balance_regs
+
 clock_macros_attach
 
 # Scan order by leaf clock net, ahead of the setup repair. Stitched again in
