@@ -40,7 +40,8 @@ proc clock_balance_means {} {
   return [list [expr {$gated / $gated_count}] $gated_count [expr {$ungated / $ungated_count}] $ungated_count]
 }
 
-# the chain of single-load buffers that drives clk_core_regs, root end first
+# the delay buffers of the single-load chain that drives clk_core_regs, root
+# end first
 proc clock_balance_chain {} {
   set block [ord::get_db_block]
   set net [$block findNet clk_core_regs]
@@ -64,8 +65,11 @@ proc clock_balance_chain {} {
         incr loads
       }
     }
-    if {$loads != 1 || ![string match delaynet_* [$input getName]]} break
-    set chain [linsert $chain 0 $driver]
+    if {$loads != 1} break
+    # the register tree's own root buffer stays
+    if {[string match delaybuf_* [$driver getName]]} {
+      set chain [linsert $chain 0 $driver]
+    }
     set net $input
   }
   return $chain

@@ -1,4 +1,7 @@
-# the ungated registers' tree against the gated registers' (flow/clock_balance.tcl)
+# the ungated registers' tree against the gated registers'
+# (flow/clock_balance.tcl), timed with the port budgets set against the tree
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
 source $::env(FLOW_DIR)/clock_balance.tcl
 clock_balance_regs
 
