@@ -176,3 +176,14 @@ the last column give the diagnosis and the change that followed.
      - 156,786
      - 20,811
      - ``clock_tree.rst``
+   * - C4
+     - 4b6cdf0
+     - clock tree with the delay chain shortened by setup TNS, SRAMs on the tree level that matches their registers, scan re-stitch ahead of the stage's repair
+     - +0.0 (flow, M5 clock-wire estimate)
+     - 0.0 (flow)
+     - -110.0 (flow, not repaired at this stage)
+     - -
+     - not run
+     - 145,581
+     - not measured
+     - ``clock_tree.rst``

@@ -343,3 +343,79 @@ new buffer hangs at the end of a long branch of the parent net. An SRAM needs
 its clock taken from a level of the tree whose arrival matches, or delay
 cells in front of the others, not the nearest leaf. Run V1 went on to global
 routing, which decides whether the scaled estimate pays.
+
+Fifth clock tree
+================
+
+Run C4 built the tree with the flow of commit 4b6cdf0 on P5's placed database
+(``make cts BUILD=...`` in a build folder of its own, 4 threads, beside R3's
+detailed routing). Against C3 it changes three things, each found on C3's
+tree-stage database first (``runs/route.rst``, replay and SRAM clock level,
+and the probe below):
+
+- the delay buffers in front of the ungated registers' tree are taken out
+  while setup TNS improves by a tenth (``flow/clock_balance.tcl``);
+- each SRAM joins the tree net whose arrival matches the registers at its
+  inputs (``flow/clock_macros.tcl``);
+- the scan chains are stitched again by leaf net here, ahead of the stage's
+  setup repair, not in front of global routing.
+
+Probe on C3's repaired tree-stage database (SS, placement parasitics, M5
+clock wire). The ungated and the gated flip-flops arrived at the same mean,
+492.8 and 494.2 ps, but the worst paths launch from the late part of the
+ungated tree. Taking out the chain's delay buffers one at a time from the
+root end:
+
+::
+
+   SKEW k=0      gated 494.2 ungated 492.8 | setup wns -30.0 tns -10.54 failing 881 | hold wns -116.3 tns -23.70 failing 1323
+   SKEW k=1      gated 494.2 ungated 468.9 | setup wns -28.4 tns -3.25 failing 360 | hold wns -92.4 tns -25.68 failing 1382
+   SKEW k=2      gated 494.2 ungated 446.0 | setup wns -28.4 tns -3.35 failing 340 | hold wns -88.2 tns -34.64 failing 1586
+   SKEW k=3      gated 494.2 ungated 423.8 | setup wns -42.2 tns -4.53 failing 352 | hold wns -107.9 tns -48.38 failing 1754
+   SKEW k=4      gated 494.2 ungated 402.6 | setup wns -61.1 tns -5.78 failing 363 | hold wns -126.8 tns -65.71 failing 1900
+
+In the stage itself the rule runs before the setup repair, with the port
+budgets set against the tree, on a netlist that the repair has not yet sized
+for the tree. There it took four buffers out, and put back the fifth:
+
+::
+
+   clock_balance: gated flip-flops 494.1 ps (15047), ungated 492.4 ps (946), setup TNS -62.28 ns, chain of 5 buffers
+   clock_balance: without delaybuf_61_clk_core, gated 494.1 ps, ungated 468.5 ps, setup TNS -36.69 ns
+   clock_balance: without delaybuf_62_clk_core, gated 494.1 ps, ungated 445.6 ps, setup TNS -21.76 ns
+   clock_balance: without delaybuf_63_clk_core, gated 494.1 ps, ungated 423.5 ps, setup TNS -14.09 ns
+   clock_balance: without delaybuf_64_clk_core, gated 494.1 ps, ungated 402.2 ps, setup TNS -12.15 ns
+   clock_balance: without delaybuf_65_clk_core, gated 494.1 ps, ungated 381.4 ps, setup TNS -13.42 ns
+   clock_balance: delaybuf_65_clk_core put back, setup TNS -12.15 ns
+
+So the ungated registers now arrive 92 ps before the gated ones on average.
+On the repaired C3 netlist the probe found hold TNS nearly tripled at that
+shift, so the hold repair at global routing is the cost to watch.
+
+With the ungated tree earlier, more nets lie within reach of each SRAM, and
+all eight band memories came within 14 ps of their registers; the line
+buffer is 46 ps late (C3: 95 ps in the probe, 135 ps as built):
+
+::
+
+   clock_macros: u_band.g_bank\[0\].u_band_nrm.u_macro clock arrival 472.7 ps against 483.2 ps at the registers at its inputs
+   clock_macros: u_band.g_bank\[3\].u_band_nrm.u_macro clock arrival 470.2 ps against 483.3 ps at the registers at its inputs
+   clock_macros: u_window.u_line_ram.u_macro clock arrival 493.2 ps against 447.0 ps at the registers at its inputs
+
+The stage's setup repair then started from -72.1 ps and -21.55 ns over
+1,074 endpoints (C3: -110.7 ps, -72.78 ns, 1,846) and met setup with
+placement parasitics, at 145,581 cells (C3: -29.4 ps, -10.34 ns over 862
+endpoints, 145,945 cells):
+
+::
+
+          0* | ... |  -72.110 |   -31659.9 |   -21552.6 |   1074 | g_engine\[0\].u_engine.g_row\[0\].g_column\[2\].term\
+       final | ... |    0.007 |   -28534.6 |        0.0 |      0 | g_engine\[0\].u_engine.u\[8\]$_DFF_P_/D
+   worst slack max 0.0
+   worst slack min -110.0
+   tns max 0.0
+
+Hold, not repaired at this stage, is -110.0 ps (C3: -131.1). The hook took
+2,933 s on 4 threads. Not measured: the fast corner, the insertion spread by
+``scripts/clock_report.tcl``, and anything after global routing, which R4
+takes on from here.
