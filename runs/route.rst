@@ -469,3 +469,36 @@ Seven SRAMs come within 20 ps of their registers. The line buffer stays
 95 ps late: the nets within reach that arrive early enough are 86 um away,
 and the clock-net repair buffers that wire. Bank 0's point memory is 43 ps
 late. Not measured: the fast corner, and the clock slew at the SRAM pins.
+
+Fourth routing
+==============
+
+Run R4 took C4's tree (``runs/clock_tree.rst``, commit 4b6cdf0) into the
+global-route stage with ``make cts route`` in a build folder of its own, on
+4 threads beside R3's detailed routing, whose watcher stops it when detailed
+routing starts.
+
+::
+
+   Took 1751 seconds: pin_access
+   Total          4832334       1364682           28.24%             0 /  0 /  0
+   Took 169 seconds: global_route ...
+          0* | ... |  -73.469 |   -36969.1 |   -35718.2 |   1881 | g_engine\[0\].u_engine.g_row\[1\].g_column\[0\].term\
+       final | ... |   -0.057 |   -29224.5 |       -0.1 |      1 | u_window.mult_q\[159\]$_DFF_P_/D
+   [INFO RSZ-0040] Inserted 305 buffers.
+   [INFO RSZ-0051] Resized 2615 instances: 412 up, 0 up match, 0 down, 2203 VT
+   [INFO RSZ-0046] Found 4397 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -108.165 | -45671.977 | u_assoc.hold_q[31]$_DFF_P_/SI
+
+Global routing had no overflow. With global-route parasitics, setup started
+from -73.5 ps and -35.72 ns over 1,881 endpoints (R3: -143.0 ps, -138.78 ns,
+3,390) and the repair left one endpoint 0.06 ps short, about 65 minutes in
+(R3: -45.4 ps over 1,585 endpoints after about 70). The three changes of C4
+together therefore close setup at global routing for the first time.
+
+Hold is the price: 4,397 endpoints and -45.67 ns before its repair (R3:
+3,777 and -27.60 ns), worst at ``u_assoc``, since the ungated registers now
+clock 92 ps ahead of the gated ones. The line buffer SRAM is no longer the
+worst endpoint. The hold repair was still running when this record was
+written, and the run cannot finish inside this working session, so its
+buffer count, the cell count and everything after it are not measured.
