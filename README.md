@@ -34,12 +34,13 @@ ended SIGNOFF FAIL: besides the misses below, the checks that passed failed on
 their own pending rows, which are removed since. Run R3 (commit f0965f8)
 took the flow's closure changes through global routing and stopped there,
 since setup was still 45 ps short; where it gives a newer figure, the table
-names it. Run V1 (commit d117c64) tried a scaled placement wire estimate
+names it. Run R4 (commit 4b6cdf0) took the flow's tree-stage changes through
+the setup repair at global routing. Run V1 (commit d117c64) tried a scaled placement wire estimate
 through the tree stage; the flow has gone back on it since (commit be0c38e).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | -159.7 ps, 2,193 of 32,800 endpoints, -78.06 ns TNS (sign-off, extracted); FF met; the stage after the tree was not repaired. R3, global-route parasitics after repair: -45.4 ps over 1,585 endpoints | R2, R3 |
+| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | -159.7 ps, 2,193 of 32,800 endpoints, -78.06 ns TNS (sign-off, extracted); FF met; the stage after the tree was not repaired. R3, global-route parasitics after repair: -45.4 ps over 1,585 endpoints. R4, the same: -0.06 ps on one endpoint (not routed in detail or extracted) | R2, R3, R4 |
 | micro-rotation loop, each engine | single-cycle, no exception | +16.1, +7.8 and +7.8 ps at SS with sign-off's extracted parasitics (`make signoff`, `scripts/report_timing.tcl`) | R2 |
 | hold at SS, TT and FF | 8 ps uncertainty | -13.9 ps (SS), -10.3 ps (TT), -10.7 ps (FF), 4 to 8 endpoints, all scan inputs | R2 |
 | clk_cfg | 200 MHz, 150 ps uncertainty | inside the slack figures above; its paths were not read separately | R2 |
@@ -54,7 +55,7 @@ through the tree stage; the flow has gone back on it since (commit be0c38e).
 | routing | no violation | 2 M3 spacing markers against VSS, the router's last two after five iterations (capped); sign-off `drc` passes | R2 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
-| size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing (R3); 153,312 placed with the scaled wire estimate (V1) | R2, R3, V1 |
+| size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4) | R2, R3, V1, R4 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks passed and 19 failed only on their own pending rows (removed since); open: structure (passes since with the ports of the interface specification under `[[allow]]`, by `signoff run --only structure`), routing, slack and electrical | R2 |
 
 ## Building and testing
@@ -95,25 +96,28 @@ grid and macro checks pass.
 
 Open (every item is in `signoff/pending`):
 
-- Setup misses by 159.7 ps at SS after extraction in R2. R3 repaired after
-  global routing and left -45.4 ps over 1,585 endpoints there, with
-  global-route parasitics. Setup read 114 ps worse at the start of that
-  repair than at the end of the tree stage. V1 tried a placement estimate
-  scaled 1.6 times, which cost 10,700 cells at placement, and on R3's
-  global-route database the worst paths' median slack differs by only 3 ps
-  between the two estimates, since a fifth of their nets get no global-route
-  wire at all. The flow is back on the platform's estimate, and the 114 ps
-  are not yet explained (`runs/route.rst`). The clock gates hang on the tree builder's macro tree and the
-  ungated registers on a register tree behind delay buffers, so paths between
-  them share only the root (0.7 clock cells on average on the worst paths,
-  `runs/clock_tree.rst`); a shared tree was tried in probes and was worse.
-  No ECO has run on a routed database: the stage is written
-  (`flow/eco.tcl`) and was exercised on a small design only.
+- Setup misses by 159.7 ps at SS after extraction in R2, the last run
+  signed off. R3 repaired after global routing and left -45.4 ps over 1,585
+  endpoints there. A replay of R3's steps (`scripts/grt_steps.tcl`,
+  `runs/route.rst`) laid the 114 ps that setup lost between the end of the
+  tree stage and the start of that repair on the scan re-stitch (50 ps: the
+  re-stitch put shift loads straight on critical outputs, after the
+  placement's repair had buffered them) and on global-route parasitics
+  (55 ps). The flow now re-stitches at the tree stage, ahead of its repair,
+  clocks the ungated registers earlier by taking delay buffers out of their
+  tree's root chain while setup TNS improves, and joins each SRAM to the tree
+  net whose arrival matches its registers. With these, run R4 met setup at
+  the tree stage with placement parasitics and came within 0.06 ps of it, on
+  one endpoint, after the repair at global routing (`runs/clock_tree.rst`,
+  `runs/route.rst`). R4 did not get past its hold repair in its session, so
+  it has not been routed in detail, extracted or signed off. No ECO has run
+  on a routed database: the stage is written (`flow/eco.tcl`) and was
+  exercised on a small design only.
 - Hold misses by up to 13.9 ps at scan inputs in R2. R3 repairs hold once,
   at global routing, on the final scan order, and met its 15 ps margin there
-  with 3,741 buffers. Its worst endpoints were the line buffer SRAM's data
-  inputs: the SRAMs' clocks arrive 74 ps after the gated flip-flops' (C3),
-  and the leaf buffers of their own that V1 gave them did not change that.
+  with 3,741 buffers. In R4 the earlier ungated registers raise hold to
+  4,397 endpoints and -45.67 ns before that repair (R3: 3,777, -27.60 ns);
+  its outcome is not measured.
 - Slew and port buffers: the flow now buffers `scan_en` and `test_mode` by a
   repair of their own and puts a buffer at every `scan_out` port; sign-off
   has not judged this on a routed block yet.
