@@ -421,8 +421,12 @@ Clock tree
 flip-flops behind the 346 clock gates, 946 ungated flip-flops and the nine
 SRAMs. The tree builder balances the gates on one tree from the port,
 counting each gate's own subtree as its insertion delay, and puts the
-ungated flip-flops on a second tree that starts behind delay buffers at the
-root, so that both kinds arrive together. The SRAMs are taken off the clock
+ungated flip-flops on a second tree that starts behind a chain of delay
+buffers at the root, so that both kinds arrive together on average. Since
+the critical paths run from ungated registers into gated ones, delay buffers
+are then taken out of that chain, from the root end, while each improves
+setup TNS by a tenth or more; in run C4 four came out, and the ungated
+flip-flops arrive 92 ps before the gated ones on average. The SRAMs are taken off the clock
 before the tree is built and joined after it to a net of the buffered tree,
 within 100 um of their clock pin, whose arrival plus the wire to the pin is
 nearest the mean clock arrival of the registers that drive their inputs, one
