@@ -403,6 +403,39 @@ estimate.
 The flow at the commit after this record goes back to the platform's signal
 wire estimate, keeping the M5 clock estimate in ``flow/parasitics.tcl``.
 
+Detailed routing of R3
+----------------------
+
+R3's global-route database was routed in detail at commit 981a4fa, whose
+flow returns to R3's tree stage so that the database is that commit's, with
+the platform's steps (``do-5_2_route do-5_3_fillcell``) on 15 threads and
+without the iteration cap. The replays and probes of this record ran beside
+it, and R4 from its second hour, so its time is not the flow's alone.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 29831.
+   [INFO DRT-0267] cpu time = 11:10:30, elapsed time = 00:58:16, memory = 41195.91 (MB), peak = 44874.12 (MB)
+   [INFO DRT-0199]   Number of violations = 4309.
+   [INFO DRT-0267] cpu time = 17:43:16, elapsed time = 01:34:51, memory = 39969.95 (MB), peak = 45823.39 (MB)
+   [INFO DRT-0199]   Number of violations = 2796.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0195] Start 8th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 17915 seconds: detailed_route ... -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 5:00:06[h:]min:sec. CPU time: user 191171.50 sys 1769.67 (1071%). Peak memory: 46923156KB.
+
+With the cap lifted the router reached zero violations after nine
+iterations, in 4 h 59 min of detailed routing and a peak of 46.9 GB (R2:
+3 h 48 min to the cap, 2 markers, 48.9 GB). The first iteration left 29,831
+violations, as many as R2's 29,145, mostly M2 end-of-line keep-out (7,785),
+M2 and M3 recheck (6,013 and 3,691) and M2 shorts (1,819): the heavier
+layer adjustments on M2 and M3 since R2 did not reduce the pin-access
+crowding. The antenna check found nothing. Wire length is 808,807 um with
+1,412,343 vias.
+
 Replay of the steps before global routing
 ------------------------------------------
 
