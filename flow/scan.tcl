@@ -169,6 +169,9 @@ proc scan_stitch_chains {} {
     set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $gate_net
     [$buffer findITerm Y] connect $out_net
+    # Left free, the buffer was removed by a later repair and the gate drove
+    # the port again (run R3, sign-off port_buffers).
+    $buffer setDoNotTouch 1
     lassign [lrange [lindex $flops end] 1 2] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
