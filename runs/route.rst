@@ -436,6 +436,61 @@ layer adjustments on M2 and M3 since R2 did not reduce the pin-access
 crowding. The antenna check found nothing. Wire length is 808,807 um with
 1,412,343 vias.
 
+Sign-off subset on R3
+---------------------
+
+The platform's final step (``do-finish``) wrote ``6_final.odb`` from the
+routed database, with no ECO. ``signoff run --only
+parasitics,slack,clocks,electrical,routing`` then ran on it (``-j 10``,
+output ``build/signoff/r3``, started at commit 4535bd7), and ``scripts/report_timing.tcl`` with sign-off's SS extraction.
+GDS, DRC, LVS, equivalence, the gate-level runs, power and the project's own
+checks were not run on R3.
+
+::
+
+   OPEN  electrical   6 of 13 items passed, 689 s
+           fail slew/func/SS: 47 pins over; worst _187412_/B 0.3693 ns (at most 0.32), _187923_/A 0.3693 ns (at most 0.32)
+           fail slew/func/FF: 58 pins over; worst _187412_/B 0.4029 ns (at most 0.32), _187923_/A 0.4028 ns (at most 0.32)
+           fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+   PASS  parasitics   3 of 3 items passed, 701 s
+   OPEN  slack        35 of 36 items passed, 703 s
+           fail setup/func/SS: -0.053048 ns (at least 0), u_neq.token[12]$_SDFF_PP0_/QN to u_neq.g_group[2].g_slot[3].high_value[24]$_DFF_P_/D; 507 of 32800 endpoints miss, by 6.641 ns in all
+
+   func SS: WNS -53.0 ps, TNS -6640.9 ps, hold WNS 15.3 ps
+   unit              failing  worst ps     TNS ps
+   u_neq                 220     -53.0    -3469.1
+   u_window              218     -30.9    -2529.8
+   u_proj                 44     -21.4     -547.4
+   g_engine[0]             5      -7.7      -21.4
+   u_assoc                15      -6.6      -64.1
+   g_engine[2]             5      -3.3       -9.9
+     engine 0: -7.7 ps over 54 registers, MISSED
+     engine 1: 15.3 ps over 54 registers, met
+     engine 2: 11.1 ps over 54 registers, met
+   clock clk_core: 15921 register sinks, insertion 369.9 to 506.8 ps, spread 136.9 ps
+
+Correlation. Setup after sign-off's extraction is 7.6 ps worse than after
+the repair at global routing (-53.0 against -45.4 ps), and the failing
+endpoints fall from 1,585 to 507 and TNS from -28.46 to -6.64 ns. In R2,
+whose global-route stage had no repair, extraction was 45 ps worse. So on a
+repaired global route the global-route parasitics are about right on the
+worst path and pessimistic on the rest; R4's -0.06 ps at global routing can
+be expected within about 10 ps of zero after extraction, which the ECO stage
+is there to take.
+
+Hold passes in every mode and corner: R3's single hold repair at global
+routing, on the final scan order, holds after extraction (R2: -13.9 ps at
+SS, -10.7 ps at FF).
+
+Electrical. The test controls' slew is gone (R2: 1.978 ns at test_mode);
+the 47 pins over the limit at SS are the loads of net37118, a 90-pin net.
+The 16 ``scan_out`` port buffers that the placement stage inserts were not
+in the routed database: the gates drove the ports again, so a later repair
+had taken the buffers out. ``flow/scan.tcl`` now marks them dont_touch
+(commit b25fce7); R4 was placed before that and will show the same miss.
+
+Engine 0's micro-rotation loop misses by 7.7 ps after extraction (R2:
++16.1 ps), and u_neq's token to accumulator paths are the worst again.
 Replay of the steps before global routing
 ------------------------------------------
 
