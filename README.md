@@ -7,13 +7,13 @@ Gauss-Newton iteration against the previous frame. It is hardened as one flat
 ASAP7 block, `subotica_icp`, with a 1.125 GHz core clock, three normal engines
 and nine SRAM macros.
 
-![Run R2, routed: the flow's final routing image](runs/R2_routing.png)
+![Run R3, routed: the flow's final routing image](runs/R3_routing.png)
 
-The picture is the routed block of run R2 (257.6 x 171.7 um), the flow's own
+The picture is the routed block of run R3 (257.6 x 171.7 um), the flow's own
 final routing image reduced in size (`runs/route.rst` gives the command): the
 nine macros stand in one row along the north edge, the stream ports are on
 the south edge and the clock, reset, register and scan ports on the west
-edge. `runs/R2_final.png` shows the same database with the flip-flops of each
+edge. `runs/R2_final.png` shows R2's database with the flip-flops of each
 unit in their own colour.
 
 The specification is `doc/specification.rst`, the ports, registers and
@@ -40,9 +40,9 @@ through the tree stage; the flow has gone back on it since (commit be0c38e).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | -159.7 ps, 2,193 of 32,800 endpoints, -78.06 ns TNS (sign-off, extracted); FF met; the stage after the tree was not repaired. R3, global-route parasitics after repair: -45.4 ps over 1,585 endpoints. R4, the same: -0.06 ps on one endpoint (not routed in detail or extracted) | R2, R3, R4 |
-| micro-rotation loop, each engine | single-cycle, no exception | +16.1, +7.8 and +7.8 ps at SS with sign-off's extracted parasitics (`make signoff`, `scripts/report_timing.tcl`) | R2 |
-| hold at SS, TT and FF | 8 ps uncertainty | -13.9 ps (SS), -10.3 ps (TT), -10.7 ps (FF), 4 to 8 endpoints, all scan inputs | R2 |
+| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | R3: -53.0 ps, 507 of 32,800 endpoints, -6.64 ns TNS (sign-off `slack`, extracted, no ECO), against -45.4 ps over 1,585 endpoints at global routing; R2: -159.7 ps. R4 at global routing after repair: -0.06 ps on one endpoint (not routed in detail or extracted) | R3, R4 |
+| micro-rotation loop, each engine | single-cycle, no exception | R3: -7.7 (missed), +15.3 and +11.1 ps at SS with sign-off's extracted parasitics (`scripts/report_timing.tcl`); R2: +16.1, +7.8 and +7.8 ps | R3 |
+| hold at SS, TT and FF | 8 ps uncertainty | met in both modes at all three corners (sign-off `slack`, extracted; +15.3 ps at SS by `scripts/report_timing.tcl`); R2: -13.9 ps at SS | R3 |
 | clk_cfg | 200 MHz, 150 ps uncertainty | inside the slack figures above; its paths were not read separately | R2 |
 | stream and register ports | 400 / 355 ps, 2.5 ns | constrained against the mean clock arrival; inside the slack figures above, not read separately | R2 |
 | modes | func, scan shift at 200 MHz | both timed by sign-off at SS, TT and FF; shift hold misses as in func | R2 |
@@ -52,7 +52,7 @@ through the tree stage; the flow has gone back on it since (commit be0c38e).
 | outline | 1.5:1 at 53% | 257.58 x 171.72 um die (44,232 um2), aspect 1.500, fixed at the RTL freeze; 52.93% at the start (`flow/floorplan.py`), 59% after routing (flow) | P5, R2 |
 | pins, layers, reserved M7 tracks | as the specification's floorplan | pins, layers and M8/M9 pass; one M7 segment of m_nrm_tdata[84] lies on a reserved track in the die margin below the core, found once `scripts/check_floorplan.py` read the routed wires; sign-off's grid and placement checks pass | R2 |
 | SLVT share | 28% of cells at most | 2.9% of 154,126 cells | R2 |
-| routing | no violation | 2 M3 spacing markers against VSS, the router's last two after five iterations (capped); sign-off `drc` passes | R2 |
+| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB); R2: 2 markers at the cap, sign-off `drc` passed | R3 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
 | size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4) | R2, R3, V1, R4 |
