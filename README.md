@@ -33,8 +33,11 @@ routed the frozen RTL to GDS with the flow at commit 427e0eb, and
 ended SIGNOFF FAIL: besides the misses below, the checks that passed failed on
 their own pending rows, which are removed since. Run R3 (commit f0965f8)
 took the flow's closure changes through global routing and stopped there,
-since setup was still 45 ps short; where it gives a newer figure, the table
-names it. Run R4 (commit 4b6cdf0) took the flow's tree-stage changes through
+since setup was still 45 ps short, and its global-route database was later
+routed in detail at commit 981a4fa and judged by `signoff run --only
+parasitics,slack,clocks,electrical,routing` (`runs/route.rst`); where it
+gives a newer figure, the table names it. The rest of sign-off has not run
+on R3. Run R4 (commit 4b6cdf0) took the flow's tree-stage changes through
 the setup repair at global routing. Run V1 (commit d117c64) tried a scaled placement wire estimate
 through the tree stage; the flow has gone back on it since (commit be0c38e).
 
@@ -118,11 +121,16 @@ Open (every item is in `signoff/pending`):
   with 3,741 buffers. In R4 the earlier ungated registers raise hold to
   4,397 endpoints and -45.67 ns before that repair (R3: 3,777, -27.60 ns);
   its outcome is not measured.
-- Slew and port buffers: the flow now buffers `scan_en` and `test_mode` by a
-  repair of their own and puts a buffer at every `scan_out` port; sign-off
-  has not judged this on a routed block yet.
-- Detailed routing: R2 was capped at five iterations and left 2 router
-  markers. The cap is lifted, but no run has routed in detail since.
+- Slew and port buffers: in R3 the test controls' slew is gone (R2:
+  1.978 ns), and 47 pins at SS on one 90-pin net exceed 320 ps by up to
+  49 ps, which the ECO stage's repair is meant to take. The 16 `scan_out`
+  port buffers were lost to a later repair; they are now dont_touch
+  (commit b25fce7), after R4 was placed.
+- Engine 0's micro-rotation loop misses by 7.7 ps in R3 after extraction.
+- Detailed routing: R3 reached zero router violations without the iteration
+  cap, in 4 h 59 min at a 46.9 GB peak, so the machine needs its swap file;
+  the first iteration's 29,831 pin-access violations on M2 are unchanged
+  since R2.
 - One signal segment used a reserved M7 track in the die margin in R2; the
   floorplan now blocks the reserved tracks from die edge to die edge, not
   yet routed.
