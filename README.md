@@ -53,7 +53,7 @@ through the tree stage; the flow has gone back on it since (commit be0c38e).
 | correspondence throughput | 4.0 cycles at most | 4.000 cycles | bench `workload`, R2 sign-off |
 | normal throughput | 160 cycles per engine at most | 52.47 cycles x 3 engines = 157.4 | bench `workload`, R2 sign-off |
 | outline | 1.5:1 at 53% | 257.58 x 171.72 um die (44,232 um2), aspect 1.500, fixed at the RTL freeze; 52.93% at the start (`flow/floorplan.py`), 59% after routing (flow) | P5, R2 |
-| pins, layers, reserved M7 tracks | as the specification's floorplan | pins, layers and M8/M9 pass; one M7 segment of m_nrm_tdata[84] lies on a reserved track in the die margin below the core, found once `scripts/check_floorplan.py` read the routed wires; sign-off's grid and placement checks pass | R2 |
+| pins, layers, reserved M7 tracks | as the specification's floorplan | R3: pins, layers, M8/M9 empty, no shape on a reserved M7 track, obstructions over all 1,342 reserved tracks (`scripts/check_floorplan.py` on the routed database); R2 had one M7 segment on a reserved track | R3 |
 | SLVT share | 28% of cells at most | 2.9% of 154,126 cells | R2 |
 | routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB); R2: 2 markers at the cap, sign-off `drc` passed | R3 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
@@ -131,9 +131,6 @@ Open (every item is in `signoff/pending`):
   cap, in 4 h 59 min at a 46.9 GB peak, so the machine needs its swap file;
   the first iteration's 29,831 pin-access violations on M2 are unchanged
   since R2.
-- One signal segment used a reserved M7 track in the die margin in R2; the
-  floorplan now blocks the reserved tracks from die edge to die edge, not
-  yet routed.
 - Run R2 placed and routed 154,126 cells, 1,466 over the planned 152,660,
   and kept 2,134 hold buffers from a repair on an earlier scan order. The
   first estimate of about 50,000 cells came before any synthesis and was low.
