@@ -187,3 +187,25 @@ the last column give the diagnosis and the change that followed.
      - 145,581
      - not measured
      - ``clock_tree.rst``
+   * - R3 routed
+     - 981a4fa (sign-off subset from 4535bd7)
+     - R3's global route routed in detail without the iteration cap, final step, sign-off parasitics, slack, clocks, electrical and routing
+     - -53.0 (sign-off, extracted, propagated clocks)
+     - -6.64 (507 endpoints)
+     - met (sign-off, both modes, SS, TT and FF; +15.3 at SS)
+     - 0 (global route)
+     - router: 29,831, 4,309, 2,796, 21 and 3, then 0 after the ninth iteration
+     - 152,895
+     - not measured
+     - ``route.rst``
+   * - R4
+     - 4b6cdf0
+     - global routing of C4, setup repair; hold repair not finished in its session
+     - -0.06 (global route, after repair; -73.5 before)
+     - -0.0001 (1 endpoint)
+     - -108.2 (global route, before its repair)
+     - 0 (global route)
+     - not run
+     - not measured
+     - not measured
+     - ``route.rst``
