@@ -141,9 +141,6 @@ Open (every item is in `signoff/pending`):
   the frozen netlist in the specification's section on size, and the
   sign-off bar on synthesized logic cells is met. V1's scaled wire estimate
   gave 153,312 cells at placement, already over the plan.
-- A clean `make signoff` would take about nine hours: R2's detailed routing
-  alone took 3 h 48 min and the sign-off run 1 h 22 min, and R3's repair
-  after global routing took 3 hours.
 
 Known weaknesses, listed and not fixed:
 
@@ -155,5 +152,11 @@ Known weaknesses, listed and not fixed:
   the metal to the cells' pins only, since the kit has no LVS deck.
 - The views' read-back (`scripts/check_views.py`) and the ECO stage were
   exercised on small designs and on a placed copy of this block only.
-- No extracted parasitics have been compared with the flow's estimates net
-  by net yet, only placement against global routing.
+- Extracted parasitics have been compared with global routing's on R3 by
+  worst slack, TNS and failing endpoints only, not net by net.
+- The clock balance step shortens the ungated registers' delay chain by
+  setup TNS alone; in R4 it raised hold to 4,397 endpoints before repair,
+  and how many hold buffers that costs is not measured.
+- A clean `make signoff` takes longer than a working session: R3's detailed
+  routing alone took 5 hours beside other runs, and its repair at global
+  routing 3 hours.
