@@ -597,6 +597,14 @@ together therefore close setup at global routing for the first time.
 Hold is the price: 4,397 endpoints and -45.67 ns before its repair (R3:
 3,777 and -27.60 ns), worst at ``u_assoc``, since the ungated registers now
 clock 92 ps ahead of the gated ones. The line buffer SRAM is no longer the
-worst endpoint. The hold repair was still running when this record was
-written, and the run cannot finish inside this working session, so its
-buffer count, the cell count and everything after it are not measured.
+worst endpoint. The hold repair was stopped unfinished with the working
+session, 2,550 rows into its table, at -80.8 ps and -8.44 ns, worst at a
+shift input (``u_band.read_point[15]``, SI), and the area up 1.1%:
+
+::
+
+        2550 |       1 |      71 |            0 |    +1.1% | -80.766 | -8441.029 | u_band.read_point[15]$_DFF_P_/SI
+
+Its buffer count, the cell count, detailed routing and sign-off are not
+measured. R4 was placed before the scan_out port buffers were made
+dont_touch.
