@@ -200,7 +200,7 @@ the last column give the diagnosis and the change that followed.
      - ``route.rst``
    * - R4
      - 4b6cdf0
-     - global routing of C4, setup repair; hold repair not finished in its session
+     - global routing of C4, setup repair; hold repair stopped before it finished
      - -0.06 (global route, after repair; -73.5 before)
      - -0.0001 (1 endpoint)
      - -108.2 (global route, before its repair)

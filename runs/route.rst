@@ -509,7 +509,7 @@ Replay of the steps before global routing
 ``flow/pre_global_route.tcl`` and the platform's global route one at a time,
 and times setup at SS after each. The pin-access step is left out, so the
 global route finds its own access; R3's own repair started from -143.0 ps
-with it. The session ran single-threaded beside R3's detailed routing.
+with it. It ran single-threaded beside R3's detailed routing.
 
 ::
 
@@ -597,8 +597,7 @@ together therefore close setup at global routing for the first time.
 Hold is the price: 4,397 endpoints and -45.67 ns before its repair (R3:
 3,777 and -27.60 ns), worst at ``u_assoc``, since the ungated registers now
 clock 92 ps ahead of the gated ones. The line buffer SRAM is no longer the
-worst endpoint. The hold repair was stopped unfinished with the working
-session, 2,550 rows into its table, at -80.8 ps and -8.44 ns, worst at a
+worst endpoint. The hold repair was stopped before it finished, 2,550 rows into its table, at -80.8 ps and -8.44 ns, worst at a
 shift input (``u_band.read_point[15]``, SI), and the area up 1.1%:
 
 ::

@@ -112,7 +112,7 @@ Open (every item is in `signoff/pending`):
   net whose arrival matches its registers. With these, run R4 met setup at
   the tree stage with placement parasitics and came within 0.06 ps of it, on
   one endpoint, after the repair at global routing (`runs/clock_tree.rst`,
-  `runs/route.rst`). R4 did not get past its hold repair in its session, so
+  `runs/route.rst`). R4 was stopped during its hold repair, so
   it has not been routed in detail, extracted or signed off. No ECO has run
   on a routed database: the stage is written (`flow/eco.tcl`) and was
   exercised on a small design only.
@@ -157,6 +157,7 @@ Known weaknesses, listed and not fixed:
 - The clock balance step shortens the ungated registers' delay chain by
   setup TNS alone; in R4 it raised hold to 4,397 endpoints before repair,
   and how many hold buffers that costs is not measured.
-- A clean `make signoff` takes longer than a working session: R3's detailed
+- A clean `make signoff` takes about ten hours, longer than the flow can
+  be left running here: R3's detailed
   routing alone took 5 hours beside other runs, and its repair at global
   routing 3 hours.
