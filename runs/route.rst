@@ -470,14 +470,15 @@ checks were not run on R3.
    clock clk_core: 15921 register sinks, insertion 369.9 to 506.8 ps, spread 136.9 ps
 
 Sign-off's ``routing`` check had not finished when this record was
-written: it checks the layout in tiles, and by then nine tile logs
-(``tile17`` to ``tile21-3``) reported 0 to 64 markers each, 253 in the
-reports written so far, 214 of them on M2: end-of-line keep-out (181),
-metal spacing (46), corner spacing (13), minimum width (7) and end-of-line
-spacing (6). Most of them sit on two horizontal lines, y = 54.99 to 55.008
-and 97.956 to 97.974 um, across many nets. Whether these lines are tile
-borders of the check or real markers that the router's own count missed was
-not settled; the ``clocks`` check had not reported either.
+written. It checks the layout in tiles and checks a tile with markers again
+in four strips: tile 17 reported 41 markers and its strips 39, 64, 42 and
+51; tile 21 reported 13 and its strips 3, 0 and 7. Of the 260 marker
+entries in those overlapping reports, 214 are on M2: end-of-line keep-out,
+metal spacing, corner spacing, minimum width and end-of-line spacing. Most
+sit on two horizontal lines, y = 54.99 to 55.008 and 97.956 to 97.974 um,
+across many nets; the strips are vertical, so these lines are not strip
+borders, and whether they are real markers that the router's own count
+missed was not settled. The ``clocks`` check had not reported either.
 
 Correlation. Setup after sign-off's extraction is 7.6 ps worse than after
 the repair at global routing (-53.0 against -45.4 ps), and the failing
