@@ -170,7 +170,9 @@ proc scan_stitch_chains {} {
     [$buffer findITerm A] connect $gate_net
     [$buffer findITerm Y] connect $out_net
     # Left free, the buffer was removed by a later repair and the gate drove
-    # the port again (run R3, sign-off port_buffers).
+    # the port again (run R3, sign-off port_buffers). global_connect passes
+    # over a dont_touch instance, so its supply pins are joined here.
+    scan_connect_supply $buffer
     $buffer setDoNotTouch 1
     lassign [lrange [lindex $flops end] 1 2] x y
     $gate setLocation $x $y
@@ -181,6 +183,27 @@ proc scan_stitch_chains {} {
     $buffer setPlacementStatus PLACED
     puts "scan: chain $chain has [llength $flops] flip-flops, ends at [[lindex $flops end 0] getName]"
     incr chain
+  }
+}
+
+# the supply pins of a cell made here, to the block's one power and one ground
+# net
+proc scan_connect_supply {inst} {
+  set supplies {POWER {} GROUND {}}
+  foreach net [[ord::get_db_block] getNets] {
+    set type [$net getSigType]
+    if {[$net isSpecial] && [dict exists $supplies $type]} {
+      dict lappend supplies $type $net
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {![dict exists $supplies $type]} continue
+    set nets [dict get $supplies $type]
+    if {[llength $nets] != 1} {
+      error "scan: [llength $nets] $type nets for [$inst getName]"
+    }
+    $iterm connect [lindex $nets 0]
   }
 }
 
