@@ -469,16 +469,33 @@ checks were not run on R3.
      engine 2: 11.1 ps over 54 registers, met
    clock clk_core: 15921 register sinks, insertion 369.9 to 506.8 ps, spread 136.9 ps
 
-Sign-off's ``routing`` check had not finished when this record was
-written. It checks the layout in tiles and checks a tile with markers again
+Sign-off's ``routing`` check had not finished when the subset above was
+stopped. It checks the layout in tiles and checks a tile with markers again
 in four strips: tile 17 reported 41 markers and its strips 39, 64, 42 and
-51; tile 21 reported 13 and its strips 3, 0 and 7. Of the 260 marker
-entries in those overlapping reports, 214 are on M2: end-of-line keep-out,
-metal spacing, corner spacing, minimum width and end-of-line spacing. Most
-sit on two horizontal lines, y = 54.99 to 55.008 and 97.956 to 97.974 um,
-across many nets; the strips are vertical, so these lines are not strip
-borders, and whether they are real markers that the router's own count
-missed was not settled. The ``clocks`` check had not reported either.
+51; tile 21 reported 13 and its strips 3, 0 and 7, most of them on M2 along
+two horizontal lines (y = 54.99 and 97.956 um). The check was then run alone
+on the same database, to its end (``signoff run --only routing -j 3``,
+signoff 1.6d, 1,615 s, from a checkout of commit f82ae35 whose build folder
+held R3):
+
+::
+
+   FAIL  routing      6 of 7 items passed, 1615 s
+           fail pending/*: nothing fails under the pending row subotica_icp:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=8.0881e+05
+
+So R3's routing passes the check, and its only failure is the pending row,
+which is removed. The tile markers did not stand in the final verdict. One
+such marker was read in the layout: net ``_052755_`` has an M2 segment from
+x = 57.249 to 57.285 um at y = 54.999 um between a VIA23 and a VIA12, and
+the marker (metal spacing, 57.263 to 57.271 um) lies between the two vias'
+M2 pads, inside that segment. A run of OpenROAD's own ``drt::check_drc`` on
+the flow database over x = 53.1 to 100.7 um reported 82 markers for
+y = 50 to 102 um and 106 for y = 52 to 104 um, on other horizontal lines
+(y = 67.842 and 75.78 um, within 15 nm of the flow's 0.57 um routing-cell
+borders); the lines move with the checker's cell grid, not with the box.
+The ``clocks`` check was not run to its end on R3.
 
 Correlation. Setup after sign-off's extraction is 7.6 ps worse than after
 the repair at global routing (-53.0 against -45.4 ps), and the failing
