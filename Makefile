@@ -35,7 +35,8 @@ PLACE_INPUTS := flow/post_global_place_skip_io.tcl flow/post_global_place.tcl fl
 	flow/test_control.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/clock_macros.tcl flow/scan.tcl flow/scan_restitch.tcl \
 	constraints/func.sdc constraints/common.sdc
-ROUTE_INPUTS := flow/pre_global_route.tcl flow/test_control.tcl
+GRT_INPUTS := flow/pre_global_route.tcl flow/test_control.tcl
+ROUTE_INPUTS :=
 FINAL_INPUTS :=
 ECO_INPUTS := flow/eco.tcl constraints/func.sdc constraints/common.sdc
 VIEWS_INPUTS := flow/views.tcl scripts/lef_reserved_tracks.py constraints/func.sdc constraints/shift.sdc \
@@ -47,8 +48,9 @@ CONFIG_END_synth := \# floorplan
 CONFIG_END_floorplan := \# placement
 CONFIG_END_place := \# clock tree
 CONFIG_END_cts := \# routing
+CONFIG_END_grt := \# detailed routing
 
-.PHONY: all synth floorplan place place_gp cts route eco final views clean check_flow check_floorplan test cases ci timing signoff power_sources reset_sim scan_shift check_views pin_table FORCE
+.PHONY: all synth floorplan place place_gp cts grt route eco final views clean check_flow check_floorplan test cases ci timing signoff power_sources reset_sim scan_shift check_views pin_table FORCE
 
 all: views
 
@@ -56,6 +58,7 @@ synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
 cts: $(STAMPS)/cts
+grt: $(STAMPS)/grt
 route: $(STAMPS)/route
 eco: $(STAMPS)/eco
 final: $(STAMPS)/final
@@ -69,6 +72,7 @@ $(KEYS)/synth.key: FORCE
 $(KEYS)/floorplan.key: FORCE
 $(KEYS)/place.key: FORCE
 $(KEYS)/cts.key: FORCE
+$(KEYS)/grt.key: FORCE
 $(KEYS)/route.key: FORCE
 $(KEYS)/eco.key: FORCE
 $(KEYS)/final.key: FORCE
@@ -84,6 +88,7 @@ INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
+INPUTS_grt = $(GRT_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_eco = $(ECO_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
@@ -121,8 +126,15 @@ $(STAMPS)/cts: $(KEYS)/cts.key $(STAMPS)/place
 # The route stage keeps its result as 5_4_route_base.odb. The eco stage reads
 # that copy and writes 5_route.odb, which the final stage reads, so a rerun of
 # the eco stage starts again from the routed database.
-$(STAMPS)/route: $(KEYS)/route.key $(STAMPS)/cts
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" do-route
+# Global routing with its repair, and detailed routing, are stages of their
+# own, since each takes hours: a run can stop between them and go on from
+# 5_1_grt.odb.
+$(STAMPS)/grt: $(KEYS)/grt.key $(STAMPS)/cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+	touch $@
+
+$(STAMPS)/route: $(KEYS)/route.key $(STAMPS)/grt
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_base.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_route_base.sdc
 	touch $@

@@ -85,9 +85,11 @@ export SKIP_REPORT_METRICS = 1
 # The global-route layer adjustments are set in the pre-global-route hook,
 # heavier on M2 and M3 than the platform's 0.25. The reserved M7 tracks are
 # already closed by obstructions from the grid step.
-# Setup and hold are repaired with global-route parasitics, hold for the
-# first time, on the scan order that the tree stage stitched by leaf net.
+# Setup and hold are repaired again with global-route parasitics; the tree
+# stage has repaired both with placement parasitics, on the final scan order.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
