@@ -21,10 +21,31 @@ scan_restitch_by_clock
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
-# Setup only. Hold is repaired once, at global routing, on the final scan
-# order.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Hold, on the scan order stitched above, which is final. Repaired first at
+# global routing (runs R1 to R4), it took 3,741 buffers and most of the stage's
+# 3 h 29 min in run R3, and was not finished after 1 h 30 min in run R4; most
+# endpoints were SRAM inputs, whose Liberty asks 50 ps of hold. The HB delay
+# cells, barred with the other *xp* cells, give that delay in fewer cells: they
+# are freed for this repair alone. Global routing repairs what is left.
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+if {[llength $hold_cells] == 0} {
+  error "hold: no HB delay cell in the loaded libraries"
+}
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -verbose
+set_dont_use $hold_cells
+set hold_counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match HB*xp67_* $master]} {
+    dict incr hold_counts $master
+  }
+}
+puts "hold: delay cells in the block: $hold_counts"
 detailed_placement
 check_placement -verbose
 
