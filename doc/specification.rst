@@ -436,7 +436,10 @@ routing, the tree's wires are estimated as M5 (19 ohm/um), since the tree is
 routed on M4 to M7, and its root nets take the builder's double-spacing
 rule. Once the tree is built, the scan chains are stitched again so that
 flip-flops on one leaf net follow each other, before the stage's setup
-repair.
+repair. Hold is then repaired on that final scan order with placement
+parasitics, to the 15 ps margin, with the kit's HB delay cells allowed for
+this repair alone, since most endpoints are SRAM inputs whose Liberty asks
+50 ps of hold; global routing repairs what its parasitics leave.
 
 The two trees share only the root buffer, so a path from an ungated register
 to a gated one gets almost no reconvergence credit and pays the derates on
@@ -537,7 +540,8 @@ fillers, decaps and macros. It is the sum of three terms.
   placement removes and design repair replaces. Design repair at placement
   left 9,423 cells more than synthesis on this netlist (run P4), and setup
   repair after the tree added about 2,430 (run C2), for which 9,500 and 2,500
-  are allowed. Hold is repaired once, on the final scan order. On that order
+  are allowed. Hold is repaired on the final scan order, at the tree stage
+  and again at global routing. On that order
   2,834 endpoints, 18% of the flip-flops, fell short of the 15 ps hold margin
   in runs R1 and R2, and each took about one buffer, so 3,200 buffers are
   allowed, one for every five flip-flops.
