@@ -625,3 +625,38 @@ shift input (``u_band.read_point[15]``, SI), and the area up 1.1%:
 Its buffer count, the cell count, detailed routing and sign-off are not
 measured. R4 was placed before the scan_out port buffers were made
 dont_touch.
+
+ECO trial on R3
+---------------
+
+The ECO stage (``flow/eco.tcl``, unchanged since commit f82ae35) ran for the
+first time on this block, on R3's routed database (``5_4_route_base.odb``),
+with 4 threads, written to a file of its own so that R3 stays as it was.
+Its extraction gave exactly sign-off's figures for R3 (setup -53.0 ps and
+-6640.9 ps at SS), so both read the same parasitics.
+
+::
+
+   eco: before slow setup wns -53.0 tns -6640.9 hold wns 18.2 tns 0.0
+   eco: before fast setup wns 201.7 tns 0.0 hold wns 2.3 tns 0.0
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
+       0* | ... |  -36.987 |   -27956.5 |    -5345.2 |    458 | u_neq.g_group\[0\].g_slot\[1\].high_value\[25\]$_DFF_P_/D
+    final | ... |  -20.116 |   -27515.6 |      -47.1 |      9 | u_window.mult_q\[150\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 855 instances: 180 up, 0 up match, 0 down, 675 VT
+   [INFO RSZ-0046] Found 656 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 551 hold buffers.
+   eco: repair changes inserted 668 resized 794 moved 0 rewired 1061 removed 0, 668 buffers
+
+The setup repair, by sizing, threshold swaps and pin swaps alone, took the
+failing endpoints from 458 to 9 and their TNS from -5.35 ns to -47 ps, with
+the worst at -20.1 ps in ``u_window`` (the repair's first row reads
+-37.0 ps, after the design repair's four buffers, against -53.0 in the
+report before it). At FF the extraction leaves hold at +2.3 ps, under the
+15 ps margin, and 551 hold buffers went in. 5,493 nets lost their wires.
+The incremental detailed route then walked the whole die: 20% of its first
+iteration in 23 minutes, at 38 GB, on 4 threads. It was stopped there,
+since R5's global routing needed the memory, so the trial has no routed
+result, no slack after routing and no sign-off figure. The ECO stage costs
+about one full iteration of detailed routing on this block, besides its
+repair.
