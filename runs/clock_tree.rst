@@ -419,3 +419,66 @@ Hold, not repaired at this stage, is -110.0 ps (C3: -131.1). The hook took
 2,933 s on 4 threads. Not measured: the fast corner, the insertion spread by
 ``scripts/clock_report.tcl``, and anything after global routing, which R4
 takes on from here.
+
+Sixth clock tree
+----------------
+
+Run R5 (commit 31c8306) was placed afresh with the scan port buffers made
+dont_touch, and its tree stage repaired hold as well as setup, on the final
+scan order, with placement parasitics, and with the kit's HB delay cells
+freed for the hold repair alone (``flow/post_cts.tcl``). The flow at commit
+b25fce7 placed R5 before the buffers' supply pins were joined; the 16
+buffers' VDD and VSS pins were then joined in ``3_place.odb`` by
+``scan_connect_supply`` of ``flow/scan.tcl`` (commit 09056e7), and the CI
+run of that commit placed the block again from scratch: its ``3_place.odb``
+has the same 148,299 instances, masters, locations, orientations and pin
+connections as R5's (a one-off odb comparison, not kept in the
+repository), so R5's
+placement is the flow's result at that commit. The tree stage ran with
+``make cts`` on 8 threads; the hook took 1,385 s.
+
+The balance step took two delay buffers out of the ungated chain of four
+(C4: four of five); the third raised setup TNS, and went back:
+
+::
+
+   clock_balance: gated flip-flops 476.1 ps (15047), ungated 472.2 ps (946), setup TNS -53.89 ns, chain of 4 buffers
+   clock_balance: without delaybuf_59_clk_core, gated 476.1 ps, ungated 448.6 ps, setup TNS -28.40 ns
+   clock_balance: without delaybuf_60_clk_core, gated 476.1 ps, ungated 426.2 ps, setup TNS -18.16 ns
+   clock_balance: without delaybuf_61_clk_core, gated 476.1 ps, ungated 404.9 ps, setup TNS -16.86 ns
+   clock_balance: delaybuf_61_clk_core put back, setup TNS -18.16 ns
+
+All nine SRAMs came within 25 ps of the registers at their inputs, the line
+buffer within 1.3 ps (C4: 46 ps late):
+
+::
+
+   clock_macros: u_band.g_bank\[0\].u_band_pt.u_macro clock arrival 450.9 ps against 475.8 ps at the registers at its inputs
+   clock_macros: u_band.g_bank\[3\].u_band_nrm.u_macro clock arrival 472.1 ps against 474.9 ps at the registers at its inputs
+   clock_macros: u_window.u_line_ram.u_macro clock arrival 467.0 ps against 468.3 ps at the registers at its inputs
+
+Setup repair started from -112.7 ps over 1,411 endpoints and met setup
+(+0.018 ps)
+with 122 buffers and 630 resized cells. Hold repair then found 3,550
+endpoints below the 15 ps margin, worst -75.0 ps and -21.02 ns, and met the
+margin with 2,913 HB4xp67 delay cells (the repair's own count is 392
+insertions), for 1.2% more area:
+
+::
+
+       final |       3 |     630 |      122 |      0 |    55 |    +0.1% |    0.018 |   -28075.9 |        0.0 |      0 | u_window.term_q\[132\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 3550 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -75.010 | -21023.520 | u_collect.g_entry[1].data[79]$_DFF_P_/SI
+       final |       0 |     392 |            0 |    +1.2% |  15.000 |   0.000 | u_proj.g_record[7].q_value[42]$_DFF_P_/D
+   hold: delay cells in the block: HB4xp67_ASAP7_75t_L 2913
+   worst slack max 0.0
+   worst slack min 15.0
+
+The worst hold skew is 165.7 ps, from an ungated engine register (388.4 ps)
+to a gated one (514.1 ps). ``scripts/check_floorplan.py --placed
+4_cts.odb`` counts 148,861 cells, 3,799 under the plan, with 0.9% SLVT.
+The stage's slew report lists 33 pins over 320 ps: the 16 scan output
+gates' test_mode inputs and port buffers' inputs (long nets to the west
+edge) and eight SI pins behind delay cells, which the design repair at global
+routing is there to take. Not measured: the fast corner by sign-off, and
+the insertion spread by ``scripts/clock_report.tcl``.
