@@ -209,3 +209,25 @@ the last column give the diagnosis and the change that followed.
      - not measured
      - not measured
      - ``route.rst``
+   * - R5 tree
+     - 31c8306
+     - placed afresh; clock tree of C4's kind, then setup and hold repair with placement parasitics on the final scan order, HB delay cells freed for hold
+     - +0.0 (flow, M5 clock-wire estimate)
+     - 0.0 (flow)
+     - +15.0 (flow, repaired to the margin with 2,913 HB4 cells)
+     - -
+     - not run
+     - 148,861
+     - not measured
+     - ``clock_tree.rst``
+   * - R5
+     - d8cd9ec
+     - global routing of R5's tree, setup and hold repair; detailed routing started
+     - +0.04 (global route, after repair; -69.5 before)
+     - 0.0 (0 endpoints)
+     - +15.0 (global route, after repair of 334 endpoints; +3.5 before)
+     - 0 (global route)
+     - not finished when this row was written
+     - not measured
+     - not measured
+     - ``route.rst``

@@ -660,3 +660,51 @@ since R5's global routing needed the memory, so the trial has no routed
 result, no slack after routing and no sign-off figure. The ECO stage costs
 about one full iteration of detailed routing on this block, besides its
 repair.
+
+Fifth routing
+=============
+
+Run R5 took its tree (``runs/clock_tree.rst``, sixth clock tree) into the
+global-route stage with ``make grt`` on 8 threads, at commit d8cd9ec. The
+first attempt, at commit 31c8306, stopped in the hook's design repair:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'scan_out_buffer_7/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_out_gated_7
+
+Each chain's output gate sits by its last flip-flop and the port buffer by
+its port on the west edge, so the net between them is long and the repair
+must buffer it. From global routing on, ``flow/pre_global_route.tcl`` now
+holds each port buffer by dont_touch on the port net that it drives, which
+the resizer also honours before it removes a buffer, and frees the buffer
+itself; it stops with an error unless all 16 ``scan_out`` ports are driven
+by one dont_touch buffer each, as it did on R3's tree database, whose
+buffers were free.
+
+::
+
+   port buffers: 16 scan_out port buffers held by their port nets
+   [INFO RSZ-0038] Inserted 43 buffers in 21 nets.
+   Took 574 seconds: pin_access
+   Total          4832274       1373541           28.42%             0 /  0 /  0
+   [INFO RSZ-0094] Found 1727 endpoints with setup violations.
+          0* | ... |  -69.504 |   -35801.8 |   -33136.6 |   1727 | u_collect.dot\[19\]$_SDFFE_PP0P_/D
+       final | ... |    0.039 |   -28786.5 |        0.0 |      0 | g_engine\[0\].u_engine.result_v\[22\]$_DFF_P_/D
+   [INFO RSZ-0045] Inserted 279 buffers, 1 to split loads.
+   [INFO RSZ-0051] Resized 2401 instances: 357 up, 0 up match, 0 down, 2044 VT
+   [INFO RSZ-0046] Found 334 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |   3.491 |   0.000 | u_window.beat_point[7]$_DFF_P_/D
+       final |       0 |     336 |            0 |    +0.1% |  15.001 |   0.000 | u_window.mult_q[401]$_DFF_P_/SI
+   Took 2820 seconds: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+   [INFO ANT-0002] Found 0 net violations.
+   5_1_grt                         3819           4990 b693e055a30caccd027f
+
+Global routing had no overflow after four extra iterations. With
+global-route parasitics setup started from -69.5 ps over 1,727 endpoints
+(R4: -73.5 ps, 1,881) and the repair met it with no failing endpoint. Hold
+started above zero everywhere, worst +3.5 ps, and 334 endpoints below the
+15 ps margin took 336 buffers (R3: 3,777 endpoints, worst -119.0 ps, 3,741
+buffers). The whole repair took 47 minutes and the stage 1 h 04 min (R3:
+3 h 29 min). This is the first run to meet setup and hold at global
+routing. Detailed routing then started with ``make route`` on 15 threads.

@@ -38,7 +38,9 @@ routed in detail at commit 981a4fa and judged by `signoff run --only
 parasitics,slack,clocks,electrical,routing` (`runs/route.rst`); where it
 gives a newer figure, the table names it. The rest of sign-off has not run
 on R3. Run R4 (commit 4b6cdf0) took the flow's tree-stage changes through
-the setup repair at global routing. Run V1 (commit d117c64) tried a scaled placement wire estimate
+the setup repair at global routing. Run R5 (commits 31c8306 and d8cd9ec)
+placed the block afresh and repaired hold at the tree stage; it has reached
+global routing (`runs/clock_tree.rst`, `runs/route.rst`). Run V1 (commit d117c64) tried a scaled placement wire estimate
 through the tree stage; the flow has gone back on it since (commit be0c38e).
 
 | target | required | measured | run |
@@ -55,11 +57,11 @@ through the tree stage; the flow has gone back on it since (commit be0c38e).
 | outline | 1.5:1 at 53% | 257.58 x 171.72 um die (44,232 um2), aspect 1.500, fixed at the RTL freeze; 52.93% at the start (`flow/floorplan.py`), 59% after routing (flow) | P5, R2 |
 | pins, layers, reserved M7 tracks | as the specification's floorplan | R3: pins, layers, M8/M9 empty, no shape on a reserved M7 track, obstructions over all 1,342 reserved tracks (`scripts/check_floorplan.py` on the routed database); R2 had one M7 segment on a reserved track | R3 |
 | SLVT share | 28% of cells at most | 6.9% of 152,895 cells (R3, routed); R2: 2.9% | R3 |
-| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), but sign-off's `routing` check, not finished, had found 41 and 13 markers in its first two tiles, mostly on M2 along two horizontal lines, not yet explained; R2: 2 markers at the cap | R3 |
+| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R2: 2 markers at the cap | R3 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
-| size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing and in the routed database (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4) | R2, R3, V1, R4 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks passed and 19 failed only on their own pending rows (removed since); open: structure (passes since with the ports of the interface specification under `[[allow]]`, by `signoff run --only structure`), routing, slack and electrical | R2 |
+| size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing and in the routed database (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4); 148,861 after the tree with its hold repair (R5) | R2, R3, V1, R4, R5 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks passed and 19 failed only on their own pending rows (removed since); open: structure (passes since with the ports of the interface specification under `[[allow]]`, by `signoff run --only structure`), routing (passes since on R3), slack and electrical | R2 |
 
 ## Building and testing
 
@@ -113,19 +115,26 @@ Open (every item is in `signoff/pending`):
   the tree stage with placement parasitics and came within 0.06 ps of it, on
   one endpoint, after the repair at global routing (`runs/clock_tree.rst`,
   `runs/route.rst`). R4 was stopped during its hold repair, so
-  it has not been routed in detail, extracted or signed off. No ECO has run
-  on a routed database: the stage is written (`flow/eco.tcl`) and was
-  exercised on a small design only.
-- Hold misses by up to 13.9 ps at scan inputs in R2. R3 repairs hold once,
-  at global routing, on the final scan order, and met its 15 ps margin there
-  with 3,741 buffers. In R4 the earlier ungated registers raise hold to
-  4,397 endpoints and -45.67 ns before that repair (R3: 3,777, -27.60 ns);
-  its outcome is not measured.
+  it has not been routed in detail, extracted or signed off. The ECO stage
+  (`flow/eco.tcl`) ran once on R3's routed database: with the same
+  extraction as sign-off, its repair by sizing, threshold and pin swaps took
+  setup from -53.0 ps over 458 endpoints to -20.1 ps over 9, and added 551
+  hold buffers for the FF corner; its detailed route, which walks the whole
+  die, was stopped unfinished for memory, so no routed ECO result exists.
+- Hold misses by up to 13.9 ps at scan inputs in R2. R3 repaired hold
+  once, at global routing, on the final scan order, and met its 15 ps margin
+  there with 3,741 buffers in about 3 hours. R5 repairs it at the tree stage
+  on the final scan order with placement parasitics and the kit's HB delay
+  cells, freed for that repair alone: 3,550 endpoints (worst -75.0 ps) met
+  the margin with 2,913 HB4 cells, and the stage's hook took 23 minutes.
 - Slew and port buffers: in R3 the test controls' slew is gone (R2:
   1.978 ns), and 47 pins at SS on one 90-pin net exceed 320 ps by up to
   49 ps, which the ECO stage's repair is meant to take. The 16 `scan_out`
-  port buffers were lost to a later repair; they are now dont_touch
-  (commit b25fce7), after R4 was placed.
+  port buffers were lost to a later repair in R3. They are now dont_touch
+  from scan insertion (commit b25fce7), with their supply pins joined there
+  (09056e7, since global_connect passes over a dont_touch cell), and held by
+  dont_touch on their port nets from global routing on (d8cd9ec), where the
+  design repair must buffer the long net into them; R5 carries them.
 - Engine 0's micro-rotation loop misses by 7.7 ps in R3 after extraction.
 - Detailed routing: R3 reached zero router violations without the iteration
   cap, in 4 h 59 min at a 46.9 GB peak, so the machine needs its swap file;
@@ -150,13 +159,15 @@ Known weaknesses, listed and not fixed:
   and order, not their timing, which sign-off's shift mode judges.
 - Sign-off's DRC ran the deck on 94 of the die's 468 windows, and LVS traced
   the metal to the cells' pins only, since the kit has no LVS deck.
-- The views' read-back (`scripts/check_views.py`) and the ECO stage were
-  exercised on small designs and on a placed copy of this block only.
+- The views' read-back (`scripts/check_views.py`) was exercised on small
+  designs and on a placed copy of this block only. The ECO stage has run on
+  this block only up to its detailed route (R3), which did not finish.
 - Extracted parasitics have been compared with global routing's on R3 by
   worst slack, TNS and failing endpoints only, not net by net.
 - The clock balance step shortens the ungated registers' delay chain by
-  setup TNS alone; in R4 it raised hold to 4,397 endpoints before repair,
-  and how many hold buffers that costs is not measured.
+  setup TNS alone; in R4 it raised hold to 4,397 endpoints before repair.
+  R5's tree-stage hold repair took 2,913 HB4 cells, and the share of them
+  that the balance step causes is not measured.
 - A clean `make signoff` takes about ten hours, longer than the flow can
   be left running here: R3's detailed
   routing alone took 5 hours beside other runs, and its repair at global
