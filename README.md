@@ -39,15 +39,16 @@ parasitics,slack,clocks,electrical,routing` (`runs/route.rst`); where it
 gives a newer figure, the table names it. The rest of sign-off has not run
 on R3. Run R4 (commit 4b6cdf0) took the flow's tree-stage changes through
 the setup repair at global routing. Run R5 (commits 31c8306 and d8cd9ec)
-placed the block afresh and repaired hold at the tree stage; it has reached
-global routing (`runs/clock_tree.rst`, `runs/route.rst`). Run V1 (commit d117c64) tried a scaled placement wire estimate
+placed the block afresh and repaired hold at the tree stage; it met setup
+and hold at global routing, and its detailed routing was started
+(`runs/clock_tree.rst`, `runs/route.rst`). Run V1 (commit d117c64) tried a scaled placement wire estimate
 through the tree stage; the flow has gone back on it since (commit be0c38e).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | R3: -53.0 ps, 507 of 32,800 endpoints, -6.64 ns TNS (sign-off `slack`, extracted, no ECO), against -45.4 ps over 1,585 endpoints at global routing; R2: -159.7 ps. R4 at global routing after repair: -0.06 ps on one endpoint (not routed in detail or extracted) | R3, R4 |
+| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | R3: -53.0 ps, 507 of 32,800 endpoints, -6.64 ns TNS (sign-off `slack`, extracted, no ECO), against -45.4 ps over 1,585 endpoints at global routing; R2: -159.7 ps. R4 at global routing after repair: -0.06 ps on one endpoint; R5 at global routing after repair: +0.04 ps, no failing endpoint (neither routed in detail nor extracted) | R3, R4, R5 |
 | micro-rotation loop, each engine | single-cycle, no exception | R3: -7.7 (missed), +15.3 and +11.1 ps at SS with sign-off's extracted parasitics (`scripts/report_timing.tcl`); R2: +16.1, +7.8 and +7.8 ps | R3 |
-| hold at SS, TT and FF | 8 ps uncertainty | met in both modes at all three corners (sign-off `slack`, extracted; +15.3 ps at SS by `scripts/report_timing.tcl`); R2: -13.9 ps at SS | R3 |
+| hold at SS, TT and FF | 8 ps uncertainty | met in both modes at all three corners (sign-off `slack`, extracted; +15.3 ps at SS by `scripts/report_timing.tcl`); R2: -13.9 ps at SS. R5 at global routing: the 15 ps margin met at both corners of the flow, with 336 buffers after the tree stage's repair | R3, R5 |
 | clk_cfg | 200 MHz, 150 ps uncertainty | inside the slack figures above; its paths were not read separately | R2 |
 | stream and register ports | 400 / 355 ps, 2.5 ns | constrained against the mean clock arrival; inside the slack figures above, not read separately | R2 |
 | modes | func, scan shift at 200 MHz | both timed by sign-off at SS, TT and FF; shift hold misses as in func | R2 |
