@@ -169,7 +169,9 @@ Known weaknesses, listed and not fixed:
   setup TNS alone; in R4 it raised hold to 4,397 endpoints before repair.
   R5's tree-stage hold repair took 2,913 HB4 cells, and the share of them
   that the balance step causes is not measured.
-- A clean `make signoff` takes about ten hours, longer than the flow can
-  be left running here: R3's detailed
-  routing alone took 5 hours beside other runs, and its repair at global
-  routing 3 hours.
+- A clean `make signoff` takes longer than the flow can be left running
+  here. R5's stages took about 35 minutes to place, 25 for the tree (with
+  its hold repair) and 64 for global routing (R3: 3 h 29 min), but detailed
+  routing is still about four hours (R5's first iteration: 49 minutes and
+  28,687 violations, mostly pin access on M2 and M3), and the ECO stage's
+  detailed route walks the whole die again.
