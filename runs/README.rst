@@ -227,7 +227,7 @@ the last column give the diagnosis and the change that followed.
      - 0.0 (0 endpoints)
      - +15.0 (global route, after repair of 334 endpoints; +3.5 before)
      - 0 (global route)
-     - not finished when this row was written
+     - 2,631 after three of the router's iterations; not finished when this row was written
      - not measured
      - not measured
      - ``route.rst``

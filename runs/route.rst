@@ -707,4 +707,21 @@ started above zero everywhere, worst +3.5 ps, and 334 endpoints below the
 15 ps margin took 336 buffers (R3: 3,777 endpoints, worst -119.0 ps, 3,741
 buffers). The whole repair took 47 minutes and the stage 1 h 04 min (R3:
 3 h 29 min). This is the first run to meet setup and hold at global
-routing. Detailed routing then started with ``make route`` on 15 threads.
+routing. Detailed routing then started with ``make route`` on 15 threads,
+alone on the machine. Its first iterations, as far as they had gone when
+this record was written:
+
+::
+
+   iteration 0: 28,687 violations, 49 min 26 s, 41 GB (R3: 29,831, 58 min)
+   iteration 1:  3,940 violations, 65 min 34 s, peak 47.7 GB (R3: 4,309, 94 min)
+   iteration 2:  2,631 violations, 48 min 20 s (R3: 2,796, 63 min)
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Recheck             41      0   5855      0   3699      0    982      0    146      0     10      0      0
+   Short                0      6   1648     53    804     32    472     37    141      3     40      1      0
+   eolKeepOut           0      0   7902      0    622      0    734      0     39      0     21      0      0
+
+(three rows of iteration 0's table). The pattern is R3's: pin access on M2
+and M3. The peak of 47.7 GB needs the swap file. Whether it ends with no
+violation, its wire length and anything after it are not yet recorded.
