@@ -222,12 +222,12 @@ the last column give the diagnosis and the change that followed.
      - ``clock_tree.rst``
    * - R5
      - d8cd9ec
-     - global routing of R5's tree, setup and hold repair; detailed routing started
+     - global routing of R5's tree, setup and hold repair; detailed routing to zero violations
      - +0.04 (global route, after repair; -69.5 before)
      - 0.0 (0 endpoints)
      - +15.0 (global route, after repair of 334 endpoints; +3.5 before)
      - 0 (global route)
-     - 2,631 after three of the router's iterations; not finished when this row was written
+     - 0 after eight iterations (3 h 27 min, 47.7 GB peak); sign-off's check not run
      - not measured
      - not measured
      - ``route.rst``

@@ -723,5 +723,20 @@ this record was written:
    eolKeepOut           0      0   7902      0    622      0    734      0     39      0     21      0      0
 
 (three rows of iteration 0's table). The pattern is R3's: pin access on M2
-and M3. The peak of 47.7 GB needs the swap file. Whether it ends with no
-violation, its wire length and anything after it are not yet recorded.
+and M3. The peak of 47.7 GB needs the swap file. The router then went on
+to zero violations:
+
+::
+
+   iteration 3: 116 violations, 25 min 59 s
+   iteration 4:  11, 7 min 15 s
+   iteration 5:   4 (guides tiles), iteration 6: 4, iteration 7: 0 (stubborn tiles, 8 min 49 s)
+   [INFO DRT-0267] cpu time = 42:29:38, elapsed time = 03:26:39, memory = 42918.74 (MB), peak = 47729.21 (MB)
+   Total wire length = 784904 um.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 3:37:16[h:]min:sec. CPU time: user 159337.70 sys 1577.42 (1234%). Peak memory: 48874712KB.
+
+Detailed routing took 3 h 27 min alone on the machine (R3: 4 h 49 min
+beside other runs) and the stage 3 h 37 min with fill; the wire is 784,904
+um (R3: 808,807). ``5_4_route_base.odb`` is written. The ECO stage, the
+final stage, the views and sign-off have not run on R5.

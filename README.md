@@ -40,7 +40,8 @@ gives a newer figure, the table names it. The rest of sign-off has not run
 on R3. Run R4 (commit 4b6cdf0) took the flow's tree-stage changes through
 the setup repair at global routing. Run R5 (commits 31c8306 and d8cd9ec)
 placed the block afresh and repaired hold at the tree stage; it met setup
-and hold at global routing, and its detailed routing was started
+and hold at global routing, and its detailed routing reached zero violations
+in 3 h 27 min; its ECO stage, final stage and sign-off have not run
 (`runs/clock_tree.rst`, `runs/route.rst`). Run V1 (commit d117c64) tried a scaled placement wire estimate
 through the tree stage; the flow has gone back on it since (commit be0c38e).
 
@@ -58,7 +59,7 @@ through the tree stage; the flow has gone back on it since (commit be0c38e).
 | outline | 1.5:1 at 53% | 257.58 x 171.72 um die (44,232 um2), aspect 1.500, fixed at the RTL freeze; 52.93% at the start (`flow/floorplan.py`), 59% after routing (flow) | P5, R2 |
 | pins, layers, reserved M7 tracks | as the specification's floorplan | R3: pins, layers, M8/M9 empty, no shape on a reserved M7 track, obstructions over all 1,342 reserved tracks (`scripts/check_floorplan.py` on the routed database); R2 had one M7 segment on a reserved track | R3 |
 | SLVT share | 28% of cells at most | 6.9% of 152,895 cells (R3, routed); R2: 2.9% | R3 |
-| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R2: 2 markers at the cap | R3 |
+| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R5: zero router violations after eight iterations (3 h 27 min, 47.7 GB), not yet checked by sign-off; R2: 2 markers at the cap | R3, R5 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
 | size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing and in the routed database (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4); 148,861 after the tree with its hold repair (R5) | R2, R3, V1, R4, R5 |
@@ -172,6 +173,6 @@ Known weaknesses, listed and not fixed:
 - A clean `make signoff` takes longer than the flow can be left running
   here. R5's stages took about 35 minutes to place, 25 for the tree (with
   its hold repair) and 64 for global routing (R3: 3 h 29 min), but detailed
-  routing is still about four hours (R5's first iteration: 49 minutes and
-  28,687 violations, mostly pin access on M2 and M3), and the ECO stage's
+  routing took 3 h 27 min (R5's first iteration: 49 minutes and 28,687
+  violations, mostly pin access on M2 and M3), and the ECO stage's
   detailed route walks the whole die again.
