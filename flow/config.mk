@@ -62,6 +62,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 # density of 0.58 keeps each unit compact and still leaves room for the
 # buffers that repair and the clock tree add.
 export PLACE_DENSITY = 0.58
+# Detailed routing's first iteration left about 29,000 pin-access violations
+# on M2 and M3 in runs R2 to R5 (eolKeepOut, shorts, recheck between
+# neighbouring cells' pins). One site of padding on each side of every cell in
+# legalization keeps neighbouring pins apart; global placement pads by
+# 1 site, so that it spreads for the room that legalization will take.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

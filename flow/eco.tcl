@@ -169,6 +169,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# the legalization padding of the placement stage (flow/config.mk)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -33,6 +33,10 @@ proc scan_port_buffers_hold_by_net {} {
 source $::env(FLOW_DIR)/test_control.tcl
 scan_port_buffers_hold_by_net
 test_control_repair
+# the legalization padding of the placement stage (flow/config.mk)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 

@@ -740,3 +740,53 @@ Detailed routing took 3 h 27 min alone on the machine (R3: 4 h 49 min
 beside other runs) and the stage 3 h 37 min with fill; the wire is 784,904
 um (R3: 808,807). ``5_4_route_base.odb`` is written. The ECO stage, the
 final stage, the views and sign-off have not run on R5.
+
+Sixth run (R6): one site of padding in legalization
+---------------------------------------------------
+
+The build folder of R5 was lost with its machine before its ECO stage ran,
+so R5's routed database is gone; the flow was rebuilt from synthesis. Since
+detailed routing is what keeps a clean ``make signoff`` over five hours, and
+R5's first iteration left 28,687 violations that are pin access on M2 and M3
+(eolKeepOut, recheck and shorts between neighbouring cells' pins, table
+above), this run pads every cell by one site on each side in every
+legalization (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``, set again in the
+pre-global-route hook and the ECO stage, which legalize in sessions of their
+own) and by one site in global placement. Synthesis and the floorplan are
+unchanged; the standard cells cover 46.3% of the core beside the macros
+before placement (134,459 cells, 17,786 um2, read from ``2_floorplan.odb`` by
+a one-off query).
+
+A second placement with two sites of padding in global placement (one in
+legalization) was run beside it on 7 threads to its detailed placement and
+not carried further; its timing was not read.
+
+R6, from ``make grt`` on 8 threads:
+
+::
+
+   3_3_place_gp     8 min 56 s
+   3_5_place_dp     3 min 13 s, no placement violations
+   4_1_cts         17 min 24 s; hold: delay cells in the block: HB4xp67_ASAP7_75t_L 2997
+                   worst slack max 0.0, worst slack min 15.0 (placement parasitics)
+   5_1_grt         32 min 26 s
+   [INFO GRT-0101] Running extra iterations to remove overflow.   (four, then none left)
+   Total          4832048       1455758           30.13%             0 /  0 /  0
+   [INFO RSZ-0094] Found 1757 endpoints with setup violations.
+          0* | ... |  -64.052 |   -38919.6 |   -31441.2 |   1757 | u_window.job_a\[144\]$_DFF_P_/D
+       final | ... |   -0.292 |   -29842.2 |       -0.3 |      2 | g_engine\[1\].u_engine.a00\[10\]$_DFF_P_/D
+   [INFO RSZ-0045] Inserted 369 buffers, 1 to split loads.
+   [INFO RSZ-0046] Found 303 endpoints with hold violations.
+       final |       0 |     296 |            0 |    +0.1% |  15.005 |   0.000 | u_window.meta_beam[4]$_DFF_P_/SI
+   Took 1690 seconds: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+   [INFO ANT-0002] Found 0 net violations.
+
+Against R5: global routing has no overflow, with 30.1% of the routing
+resources used (R5: 28.4%, the wider spread); setup with global-route
+parasitics starts from -64.1 ps over 1,757 endpoints (R5: -69.5, 1,727) and
+the repair leaves 2 endpoints 0.3 ps short (R5: met, +0.04 ps); hold needs
+296 buffers (R5: 336). The tree stage took 17 minutes (R5: 25) and the
+global-route stage 32 minutes (R5: 64). The routed cell count was not
+measured. Detailed routing started on 15 threads at 16:16; what its first
+iteration leaves decides whether the padding stays. Until then the padding is
+the flow's setting without a measured effect on detailed routing.
