@@ -145,9 +145,9 @@ Open (every item is in `signoff/pending`):
   stage. R6 (3cee698) pads every cell by one site in legalization: it
   reached global routing with no overflow, setup 2 endpoints 0.3 ps short
   and hold met, in 8 min of global placement, 17 min of tree stage and
-  32 min of global routing (R5: 64); its detailed routing was started and
-  its first iteration's violation count is not yet recorded
-  (`runs/route.rst`, "Sixth run").
+  32 min of global routing (R5: 64). Its first detailed-routing iteration
+  left 27,461 violations (R5: 28,687) in 19 min (R5: 49); the whole
+  detailed route was not seen to its end (`runs/route.rst`, "Sixth run").
 - Run R2 placed and routed 154,126 cells, 1,466 over the planned 152,660,
   and kept 2,134 hold buffers from a repair on an earlier scan order. The
   first estimate of about 50,000 cells came before any synthesis and was low.
