@@ -792,7 +792,7 @@ iteration leaves decides whether the padding stays. Until then the padding is
 the flow's setting without a measured effect on detailed routing.
 
 R6's detailed routing, first iteration, on 15 threads (log read while the
-second iteration ran):
+third iteration ran):
 
 ::
 
@@ -800,11 +800,12 @@ second iteration ran):
    Recheck   M2 5677  M3 3415  M4 1020      eolKeepOut  M2 7503  M3 497  M4 695
    Short     M2 1673  M3  750  M4  454      EOL         M2 1047
    [INFO DRT-0267] cpu time = 04:26:12, elapsed time = 00:19:06, memory = 40182.95 (MB), peak = 43094.02 (MB)
-   iteration 1: "Completing 90% with 7703 violations", 22 min 49 s in, 47.2 GB
+   iteration 1: [INFO DRT-0199]   Number of violations = 3332.
+                [INFO DRT-0267] cpu time = 06:20:11, elapsed time = 00:27:20, memory = 42890.32 (MB), peak = 47730.45 (MB)
 
 The padding cut the first iteration's violations by only 4% (R5: 28,687),
 with the same pattern of M2 pin access, so it is not the cause of that
 count. The first iteration itself took 19 minutes against R5's 49, and the
-second was at 90% after 23 minutes against R5's 65 for the whole of it; the
-rest of the run was not seen, so the total detailed-routing time with the
+second left 3,332 (R5: 3,940) in 27 minutes against R5's 65, at the same
+47.7 GB peak; the rest of the run was not seen, so the total detailed-routing time with the
 padding is not measured.
