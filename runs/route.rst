@@ -809,3 +809,45 @@ count. The first iteration itself took 19 minutes against R5's 49, and the
 second left 3,332 (R5: 3,940) in 27 minutes against R5's 65, at the same
 47.7 GB peak; the rest of the run was not seen, so the total detailed-routing time with the
 padding is not measured.
+
+Seventh run (R7): R6 repeated from a clean build
+------------------------------------------------
+
+The build folder of R6 was lost with its machine during R6's detailed
+routing. R7 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+folder at commit 32b7d9d, whose flow is R6's (3cee698), on a machine of the
+same kind (15 cores, 48 GiB, a 16 GB swap file), started at 17:36.
+
+To global routing, R7 repeats R6 to the figure: the same 2,997 HB4 cells at
+the tree stage, the same 30.13% use of the routing resources with no
+overflow, the same -64.052 ps before the repair at global routing, the same
+-0.292 ps on 2 endpoints after it, and the same 296 hold buffers. So the
+flow repeats at its pinned thread counts, as it should. The stages took about
+twice as long as in R6 on this machine:
+
+::
+
+   stage            R7 elapsed   R6 elapsed
+   1_2_yosys         5 min 18 s
+   3_3_place_gp     21 min 45 s   8 min 56 s
+   3_5_place_dp      6 min 48 s   3 min 13 s
+   4_1_cts          41 min 47 s  17 min 24 s
+   5_1_grt        1 h 13 min 38 s  32 min 26 s (repair_timing: 3,783 s against 1,690 s)
+
+``scripts/check_floorplan.py --placed 5_1_grt.odb`` on R7's global-route
+database (the checks that read a placed database):
+
+::
+
+   pass utilization at placement start 52.79% (53 +/- 1)
+   pass aspect ratio 1.5000 (1.5 +/- 0.02)
+   pass pins on their edges and thirds (0 misplaced)
+   pass no shape of the block on a reserved M7 track (0)
+   pass obstructions over every reserved M7 track from die edge to die edge (1342 of 1342)
+   pass 15993 of 15993 scan flip-flops on the chains
+   pass SLVT share 2.6% of 150631 cells (at most 28%)
+   pass planned_cells 150,631 cells against the planned 152,660 (margin 2,029)
+   check_floorplan: PASS (0 failures)
+
+The global-route database thus holds 150,631 cells, 2,029 under the plan,
+before detailed routing and the ECO stage add their buffers.
