@@ -851,3 +851,23 @@ database (the checks that read a placed database):
 
 The global-route database thus holds 150,631 cells, 2,029 under the plan,
 before detailed routing and the ECO stage add their buffers.
+
+R7's detailed routing on 15 threads started at 20:16. Its first iteration
+repeats R6's to the violation (27,461, the same table by layer and kind as
+R6's above) and took 56 min 33 s of elapsed time and 12 h 48 min of CPU time
+against R6's 19 min 06 s and 4 h 26 min, at a 43.3 GB peak:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 27461.
+   Recheck   M2 5677  M3 3415  M4 1020      eolKeepOut  M2 7503  M3 497  M4 695
+   Short     M2 1673  M3  750  M4  454      EOL         M2 1047
+   Total wire length = 835364 um.   Total number of vias = 1429849.
+   [INFO DRT-0267] cpu time = 12:47:44, elapsed time = 00:56:33, memory = 40490.26 (MB), peak = 43286.18 (MB)
+
+The CPU time for the same work is 2.9 times R6's, so this machine's cores do
+a third of the work per second that R6's did, and every stage's time above
+is a property of the machine as much as of the flow. At this speed the
+flow's stages up to global routing take 2 h 38 min and detailed routing
+several hours more, so ``make signoff`` from an empty build folder does not
+end within one working session here.
