@@ -44,10 +44,15 @@ and hold at global routing, and its detailed routing reached zero violations
 in 3 h 27 min; its ECO stage, final stage and sign-off have not run
 (`runs/clock_tree.rst`, `runs/route.rst`). Run V1 (commit d117c64) tried a scaled placement wire estimate
 through the tree stage; the flow has gone back on it since (commit be0c38e).
+Runs R6 (commit 3cee698) and R7 (commit 32b7d9d, the same flow from an empty
+build folder) pad every cell by one site in legalization. R7 repeated R6 to
+the figure through global routing and the first detailed-routing iteration,
+on a machine whose cores did the same work in 2.9 times the CPU time
+(`runs/route.rst`, "Seventh run"); neither has reached the ECO stage.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | R3: -53.0 ps, 507 of 32,800 endpoints, -6.64 ns TNS (sign-off `slack`, extracted, no ECO), against -45.4 ps over 1,585 endpoints at global routing; R2: -159.7 ps. R4 at global routing after repair: -0.06 ps on one endpoint; R5 at global routing after repair: +0.04 ps, no failing endpoint (neither routed in detail nor extracted) | R3, R4, R5 |
+| clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | R3: -53.0 ps, 507 of 32,800 endpoints, -6.64 ns TNS (sign-off `slack`, extracted, no ECO), against -45.4 ps over 1,585 endpoints at global routing; R2: -159.7 ps. R4 at global routing after repair: -0.06 ps on one endpoint; R5 at global routing after repair: +0.04 ps, no failing endpoint; R6 and R7 (padding, identical) at global routing after repair: -0.292 ps on 2 endpoints, -0.3 ps TNS (none of R4 to R7 extracted) | R3, R4, R5, R7 |
 | micro-rotation loop, each engine | single-cycle, no exception | R3: -7.7 (missed), +15.3 and +11.1 ps at SS with sign-off's extracted parasitics (`scripts/report_timing.tcl`); R2: +16.1, +7.8 and +7.8 ps | R3 |
 | hold at SS, TT and FF | 8 ps uncertainty | met in both modes at all three corners (sign-off `slack`, extracted; +15.3 ps at SS by `scripts/report_timing.tcl`); R2: -13.9 ps at SS. R5 at global routing: the 15 ps margin met at both corners of the flow, with 336 buffers after the tree stage's repair | R3, R5 |
 | clk_cfg | 200 MHz, 150 ps uncertainty | inside the slack figures above; its paths were not read separately | R2 |
@@ -58,11 +63,11 @@ through the tree stage; the flow has gone back on it since (commit be0c38e).
 | normal throughput | 160 cycles per engine at most | 52.47 cycles x 3 engines = 157.4 | bench `workload`, R2 sign-off |
 | outline | 1.5:1 at 53% | 257.58 x 171.72 um die (44,232 um2), aspect 1.500, fixed at the RTL freeze; 52.93% at the start (`flow/floorplan.py`), 59% after routing (flow) | P5, R2 |
 | pins, layers, reserved M7 tracks | as the specification's floorplan | R3: pins, layers, M8/M9 empty, no shape on a reserved M7 track, obstructions over all 1,342 reserved tracks (`scripts/check_floorplan.py` on the routed database); R2 had one M7 segment on a reserved track | R3 |
-| SLVT share | 28% of cells at most | 6.9% of 152,895 cells (R3, routed); R2: 2.9% | R3 |
-| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R5: zero router violations after eight iterations (3 h 27 min, 47.7 GB), not yet checked by sign-off; R2: 2 markers at the cap | R3, R5 |
+| SLVT share | 28% of cells at most | 6.9% of 152,895 cells (R3, routed); R7 at global routing: 2.6% of 150,631 (`scripts/check_floorplan.py`); R2: 2.9% | R3, R7 |
+| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R5: zero router violations after eight iterations (3 h 27 min, 47.7 GB), not yet checked by sign-off; R6 and R7 (padding): 27,461 after the first iteration (R5: 28,687), 3,332 after the second (R6), not yet seen to the end; R2: 2 markers at the cap | R3, R5, R7 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
-| size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing and in the routed database (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4); 148,861 after the tree with its hold repair (R5) | R2, R3, V1, R4, R5 |
+| size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing and in the routed database (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4); 148,861 after the tree with its hold repair (R5); 150,631 after global routing's repair (R7, `scripts/check_floorplan.py`) | R2, R3, V1, R4, R5, R7 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks passed and 19 failed only on their own pending rows (removed since); open: structure (passes since with the ports of the interface specification under `[[allow]]`, by `signoff run --only structure`), routing (passes since on R3), slack and electrical | R2 |
 
 ## Building and testing
@@ -148,6 +153,8 @@ Open (every item is in `signoff/pending`):
   32 min of global routing (R5: 64). Its first detailed-routing iteration
   left 27,461 violations (R5: 28,687) in 19 min (R5: 49); the whole
   detailed route was not seen to its end (`runs/route.rst`, "Sixth run").
+  R7 repeated R6 from an empty build folder with the same figures; on its
+  slower machine the first iteration took 56 minutes.
 - Run R2 placed and routed 154,126 cells, 1,466 over the planned 152,660,
   and kept 2,134 hold buffers from a repair on an earlier scan order. The
   first estimate of about 50,000 cells came before any synthesis and was low.
@@ -181,4 +188,7 @@ Known weaknesses, listed and not fixed:
   its hold repair) and 64 for global routing (R3: 3 h 29 min), but detailed
   routing took 3 h 27 min (R5's first iteration: 49 minutes and 28,687
   violations, mostly pin access on M2 and M3), and the ECO stage's
-  detailed route walks the whole die again.
+  detailed route walks the whole die again. The stage times also depend on
+  the machine: R7's stages to global routing took 2 h 38 min where R6's took
+  about 1 h 10 min, with the same results. The target of a clean
+  `make signoff` in at most 5 hours is not met.
