@@ -231,3 +231,25 @@ the last column give the diagnosis and the change that followed.
      - not measured
      - not measured
      - ``route.rst``
+   * - R6
+     - 3cee698
+     - placed afresh with one site of padding in every legalization; tree, global routing with setup and hold repair; detailed routing stopped with its machine after the second iteration
+     - -0.29 (global route, after repair; -64.1 before)
+     - -0.0003 (2 endpoints)
+     - +15.0 (global route, after repair of 303 endpoints)
+     - 0 (global route)
+     - router: 27,461, then 3,332 after the second iteration; not seen to the end
+     - not measured
+     - not measured
+     - ``route.rst``
+   * - R7
+     - 32b7d9d
+     - R6's flow from an empty build folder, ``make signoff``; the same figures as R6 through the first detailed-routing iteration, at a third of R6's speed
+     - -0.29 (global route, after repair; -64.1 before)
+     - -0.0003 (2 endpoints)
+     - +15.0 (global route, after repair of 303 endpoints)
+     - 0 (global route)
+     - router: 27,461 after the first iteration (56 min)
+     - 150,631 (global route)
+     - not measured
+     - ``route.rst``
