@@ -871,3 +871,12 @@ is a property of the machine as much as of the flow. At this speed the
 flow's stages up to global routing take 2 h 38 min and detailed routing
 several hours more, so ``make signoff`` from an empty build folder does not
 end within one working session here.
+
+R7's second iteration also repeats R6's (3,332 violations), in 1 h 15 min
+56 s against R6's 27 min 20 s, at a 47.8 GB peak with 0.5 GB of the swap
+file in use:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3332.
+   [INFO DRT-0267] cpu time = 17:34:53, elapsed time = 01:15:56, memory = 43358.16 (MB), peak = 47819.49 (MB)
