@@ -249,7 +249,7 @@ the last column give the diagnosis and the change that followed.
      - -0.0003 (2 endpoints)
      - +15.0 (global route, after repair of 303 endpoints)
      - 0 (global route)
-     - router: 27,461 after the first iteration (56 min)
+     - router: 27,461, 3,332 and 1,912 after the first three iterations (3 h 01 min); not seen to the end
      - 150,631 (global route)
      - not measured
      - ``route.rst``

@@ -880,3 +880,14 @@ file in use:
 
    [INFO DRT-0199]   Number of violations = 3332.
    [INFO DRT-0267] cpu time = 17:34:53, elapsed time = 01:15:56, memory = 43358.16 (MB), peak = 47819.49 (MB)
+
+The third iteration left 1,912 violations (M2 eolKeepOut 525, recheck 286 and
+194 on M2 and M3, M3 spacing 246) in 48 min 43 s:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1912.
+   [INFO DRT-0267] cpu time = 10:16:09, elapsed time = 00:48:43, memory = 42758.02 (MB), peak = 47819.49 (MB)
+
+At 23:17, detailed routing was in its fourth iteration, 3 h 01 min after it
+started. The rest of R7 had not run when this record was written.

@@ -64,7 +64,7 @@ on a machine whose cores did the same work in 2.9 times the CPU time
 | outline | 1.5:1 at 53% | 257.58 x 171.72 um die (44,232 um2), aspect 1.500, fixed at the RTL freeze; 52.93% at the start (`flow/floorplan.py`), 59% after routing (flow) | P5, R2 |
 | pins, layers, reserved M7 tracks | as the specification's floorplan | R3: pins, layers, M8/M9 empty, no shape on a reserved M7 track, obstructions over all 1,342 reserved tracks (`scripts/check_floorplan.py` on the routed database); R2 had one M7 segment on a reserved track | R3 |
 | SLVT share | 28% of cells at most | 6.9% of 152,895 cells (R3, routed); R7 at global routing: 2.6% of 150,631 (`scripts/check_floorplan.py`); R2: 2.9% | R3, R7 |
-| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R5: zero router violations after eight iterations (3 h 27 min, 47.7 GB), not yet checked by sign-off; R6 and R7 (padding): 27,461 after the first iteration (R5: 28,687), 3,332 after the second (R6), not yet seen to the end; R2: 2 markers at the cap | R3, R5, R7 |
+| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R5: zero router violations after eight iterations (3 h 27 min, 47.7 GB), not yet checked by sign-off; R6 and R7 (padding): 27,461 after the first iteration (R5: 28,687), 3,332 after the second (R6 and R7), 1,912 after the third (R7, 3 h 01 min into detailed routing), not yet seen to the end; R2: 2 markers at the cap | R3, R5, R7 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
 | size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing and in the routed database (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4); 148,861 after the tree with its hold repair (R5); 150,631 after global routing's repair (R7, `scripts/check_floorplan.py`) | R2, R3, V1, R4, R5, R7 |
