@@ -870,7 +870,7 @@ a third of the work per second that R6's did, and every stage's time above
 is a property of the machine as much as of the flow. At this speed the
 flow's stages up to global routing take 2 h 38 min and detailed routing
 several hours more, so ``make signoff`` from an empty build folder does not
-end within one working session here.
+end within six hours here, nor within eight.
 
 R7's second iteration also repeats R6's (3,332 violations), in 1 h 15 min
 56 s against R6's 27 min 20 s, at a 47.8 GB peak with 0.5 GB of the swap
