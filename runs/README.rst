@@ -249,7 +249,7 @@ the last column give the diagnosis and the change that followed.
      - -0.0003 (2 endpoints)
      - +15.0 (global route, after repair of 303 endpoints)
      - 0 (global route)
-     - router: 27,461, 3,332 and 1,912 after the first three iterations (3 h 01 min); not seen to the end
+     - router: 27,461, 3,332, 1,912, 114, 8, 1, 1, then 0 after the eighth iteration (3 h 40 min, 47.8 GB peak); sign-off's check not run
      - 150,631 (global route)
      - not measured
      - ``route.rst``

@@ -891,3 +891,26 @@ The third iteration left 1,912 violations (M2 eolKeepOut 525, recheck 286 and
 
 At 23:17, detailed routing was in its fourth iteration, 3 h 01 min after it
 started. The rest of R7 had not run when this record was written.
+
+R7's detailed routing then reached zero violations after its eighth
+iteration, in 3 h 40 min of elapsed time (47 h 07 min of CPU time) at a
+47.8 GB peak, with no antenna violation on the check after it:
+
+::
+
+   iteration 3: [INFO DRT-0199]   Number of violations = 114.   elapsed 00:26:34
+   iteration 4: [INFO DRT-0199]   Number of violations = 8.     elapsed 00:08:28
+   iteration 5: [INFO DRT-0199]   Number of violations = 1.     elapsed 00:00:34
+   iteration 6: [INFO DRT-0199]   Number of violations = 1.     elapsed 00:00:16
+   iteration 7: [INFO DRT-0199]   Number of violations = 0.     elapsed 00:02:49
+   [INFO DRT-0267] cpu time = 47:07:11, elapsed time = 03:40:03, memory = 42311.33 (MB), peak = 47819.49 (MB)
+   Total wire length = 831309 um.   Total number of vias = 1390921.
+   [INFO ANT-0002] Found 0 net violations.
+
+On this machine, with the padding, detailed routing took 3 h 40 min against
+R5's 3 h 27 min without it on R5's machine, so the padding's effect on the
+total time is not separated from the machine's here. The first two iterations,
+which both runs repeated exactly, took 2.8 to 3.0 times as long here as in R6,
+so on R6's machine the whole detailed route would take about 1 h 15 min to
+1 h 20 min (an estimate from that ratio, not a measurement). The ECO stage
+follows in the same ``make`` run.

@@ -64,7 +64,7 @@ on a machine whose cores did the same work in 2.9 times the CPU time
 | outline | 1.5:1 at 53% | 257.58 x 171.72 um die (44,232 um2), aspect 1.500, fixed at the RTL freeze; 52.93% at the start (`flow/floorplan.py`), 59% after routing (flow) | P5, R2 |
 | pins, layers, reserved M7 tracks | as the specification's floorplan | R3: pins, layers, M8/M9 empty, no shape on a reserved M7 track, obstructions over all 1,342 reserved tracks (`scripts/check_floorplan.py` on the routed database); R2 had one M7 segment on a reserved track | R3 |
 | SLVT share | 28% of cells at most | 6.9% of 152,895 cells (R3, routed); R7 at global routing: 2.6% of 150,631 (`scripts/check_floorplan.py`); R2: 2.9% | R3, R7 |
-| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R5: zero router violations after eight iterations (3 h 27 min, 47.7 GB), not yet checked by sign-off; R6 and R7 (padding): 27,461 after the first iteration (R5: 28,687), 3,332 after the second (R6 and R7), 1,912 after the third (R7, 3 h 01 min into detailed routing), not yet seen to the end; R2: 2 markers at the cap | R3, R5, R7 |
+| routing | no violation | R3: the router reached zero violations after nine iterations without the cap (4 h 59 min, 46.9 GB), and sign-off's `routing` check passes on it (`signoff run --only routing`, 1,615 s); R5: zero router violations after eight iterations (3 h 27 min, 47.7 GB), not yet checked by sign-off; R6 and R7 (padding): 27,461 after the first iteration (R5: 28,687), 3,332 after the second (R6 and R7), and zero after the eighth (R7, 3 h 40 min on a machine a third as fast as R6's, 47.8 GB), not yet checked by sign-off; R2: 2 markers at the cap | R3, R5, R7 |
 | LVS, DRC, antennas, equivalence, crossings, gate-level runs | pass | pass (LVS traces metal to the cells' pins, as the kit has no LVS deck; DRC ran on 94 of the die's 468 windows; the kit has no antenna rules) | R2 |
 | static IR drop | 3% per rail | 1.93% on VDD and 2.24% on VSS (sign-off, static, fed at the 760 points a rail of `signoff/power_sources.toml`) | R2 |
 | size | 152,660 cells placed and routed (first estimate about 50,000) | 134,460 synthesized, 154,126 placed and routed (R2); 142,620 placed, 145,945 after the tree and 152,895 after global routing and in the routed database (R3); 153,312 placed with the scaled wire estimate (V1); 145,581 after the tree (R4); 148,861 after the tree with its hold repair (R5); 150,631 after global routing's repair (R7, `scripts/check_floorplan.py`) | R2, R3, V1, R4, R5, R7 |
@@ -154,7 +154,8 @@ Open (every item is in `signoff/pending`):
   left 27,461 violations (R5: 28,687) in 19 min (R5: 49); the whole
   detailed route was not seen to its end (`runs/route.rst`, "Sixth run").
   R7 repeated R6 from an empty build folder with the same figures; on its
-  slower machine the first iteration took 56 minutes.
+  slower machine the first iteration took 56 minutes, and detailed routing
+  reached zero violations after eight iterations in 3 h 40 min.
 - Run R2 placed and routed 154,126 cells, 1,466 over the planned 152,660,
   and kept 2,134 hold buffers from a repair on an earlier scan order. The
   first estimate of about 50,000 cells came before any synthesis and was low.
