@@ -914,3 +914,20 @@ which both runs repeated exactly, took 2.8 to 3.0 times as long here as in R6,
 so on R6's machine the whole detailed route would take about 1 h 15 min to
 1 h 20 min (an estimate from that ratio, not a measurement). The ECO stage
 follows in the same ``make`` run.
+
+R7's ECO stage started at about 23:58 on the routed database. Its first
+step extracts the routed block with the platform's extraction rules, reads
+that SPEF at both of the flow's corners, sources the functional constraints
+against the propagated clocks, and reports (``flow/eco.tcl``, ps):
+
+::
+
+   eco: before slow setup wns 4.3 tns 0.0 hold wns 10.2 tns 0.0
+   eco: before fast setup wns 157.0 tns 0.0 hold wns -1.7 tns -1.7
+
+So with extracted parasitics after detailed routing and before any ECO
+repair, R7 meets setup at the slow corner with 4.3 ps to spare (R3: -53.0 ps
+in sign-off's extraction), and misses hold at the fast corner by 1.7 ps, with
+a total of -1.7 ps. This is the flow's own extraction and timing, not
+sign-off's; the two agreed within a few ps on R3, and sign-off has not run on
+R7. The micro-rotation loop slack of each engine was not read.
