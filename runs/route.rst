@@ -929,5 +929,6 @@ So with extracted parasitics after detailed routing and before any ECO
 repair, R7 meets setup at the slow corner with 4.3 ps to spare (R3: -53.0 ps
 in sign-off's extraction), and misses hold at the fast corner by 1.7 ps, with
 a total of -1.7 ps. This is the flow's own extraction and timing, not
-sign-off's; the two agreed within a few ps on R3, and sign-off has not run on
-R7. The micro-rotation loop slack of each engine was not read.
+sign-off's. On R3 the ECO stage's first report gave the same worst setup
+slack as sign-off's slack check (-53.0 ps), with 458 failing endpoints
+against sign-off's 507 (README, Status). Sign-off has not run on R7. The micro-rotation loop slack of each engine was not read.
