@@ -54,7 +54,7 @@ on a machine whose cores did the same work in 2.9 times the CPU time
 |---|---|---|---|
 | clk_core setup, SS 0.63 V 100 C | 888.8 ps, 27 ps uncertainty, 5% derates | R3: -53.0 ps, 507 of 32,800 endpoints, -6.64 ns TNS (sign-off `slack`, extracted, no ECO), against -45.4 ps over 1,585 endpoints at global routing; R2: -159.7 ps. R4 at global routing after repair: -0.06 ps on one endpoint; R5 at global routing after repair: +0.04 ps, no failing endpoint; R6 and R7 (padding, identical) at global routing after repair: -0.292 ps on 2 endpoints, -0.3 ps TNS; R7 routed in detail, the flow's own extraction before the ECO stage: +4.3 ps at SS (not yet judged by sign-off) | R3, R4, R5, R7 |
 | micro-rotation loop, each engine | single-cycle, no exception | R3: -7.7 (missed), +15.3 and +11.1 ps at SS with sign-off's extracted parasitics (`scripts/report_timing.tcl`); R2: +16.1, +7.8 and +7.8 ps | R3 |
-| hold at SS, TT and FF | 8 ps uncertainty | met in both modes at all three corners (sign-off `slack`, extracted; +15.3 ps at SS by `scripts/report_timing.tcl`); R2: -13.9 ps at SS. R5 at global routing: the 15 ps margin met at both corners of the flow, with 336 buffers after the tree stage's repair | R3, R5 |
+| hold at SS, TT and FF | 8 ps uncertainty | met in both modes at all three corners (sign-off `slack`, extracted; +15.3 ps at SS by `scripts/report_timing.tcl`); R2: -13.9 ps at SS. R5 at global routing: the 15 ps margin met at both corners of the flow, with 336 buffers after the tree stage's repair; R7 routed in detail, the flow's own extraction before the ECO stage: +10.2 ps at SS, -1.7 ps at FF, left to the ECO stage | R3, R5, R7 |
 | clk_cfg | 200 MHz, 150 ps uncertainty | inside the slack figures above; its paths were not read separately | R2 |
 | stream and register ports | 400 / 355 ps, 2.5 ns | constrained against the mean clock arrival; inside the slack figures above, not read separately | R2 |
 | modes | func, scan shift at 200 MHz | both timed by sign-off at SS, TT and FF; shift hold misses as in func | R2 |
