@@ -111,3 +111,16 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 # extraction (18.2 against 15.3 ps), and flat timing at the top level reads
 # hold 4 to 6 ps worse inside a block than the block alone.
 export ECO_HOLD_MARGIN = 10
+# Registers on port paths must see the clock within 5% of the period of the
+# mean clock latency of all the clock's registers, at every corner (sign-off's
+# check 'clocks'). In run R8 five output registers of the normal stream
+# (u_collect.m_nrm_tdata[61..66], on one leaf of the register tree) were
+# 45.8 ps early at SS, against 44.4 allowed. The ECO stage measures each port
+# register's latency as the constraints do (::clock_arrival::measure, midway
+# between early and late) and puts one buffer in front of the clock pins, on
+# each leaf net, of those more than ECO_PORT_EARLY_PS early at some corner.
+# A BUFx4 there adds about 17 ps; with 36 ps, 82 registers on 18 leaf nets
+# moved and the earliest came to -37.1 ps (R8's final database, sign-off's
+# extraction, before legalization and routing).
+export ECO_PORT_EARLY_PS = 36
+export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L

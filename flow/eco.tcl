@@ -4,7 +4,7 @@
 # flow/eco_route.tcl routes them and writes ECO_OUT.
 foreach name {ECO_IN ECO_PLACED ECO_THREADS CORNERS PLATFORM_DIR DONT_USE_CELLS
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-  ECO_HOLD_MARGIN SETUP_SLACK_MARGIN} {
+  ECO_HOLD_MARGIN SETUP_SLACK_MARGIN ECO_PORT_EARLY_PS ECO_PORT_BUFFER} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "eco: $name is not set"
   }
@@ -104,6 +104,95 @@ global_route -start_incremental
 # repair_design takes no parasitics source of its own on a routed block, so the
 # nets that it changes get placement estimates.
 est::set_parasitics_src placement
+
+# Port registers: every register that an input port reaches or that reaches an
+# output port, apart from the clock ports. This is a superset of the registers
+# at the ports, so its mean lies a little later than theirs.
+proc eco_port_registers {} {
+  set regs {}
+  foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {![get_property $pin is_port]} {
+        dict set regs [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set sources [get_full_name $source] 1
+    }
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    if {[dict exists $sources [get_full_name $port]]} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {![get_property $pin is_port]} {
+        dict set regs [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set result {}
+  foreach reg [dict keys $regs] {
+    set pin [get_pins -quiet $reg/CLK]
+    if {[llength $pin] == 1} {
+      lappend result [get_full_name $pin]
+    }
+  }
+  return $result
+}
+
+# Each port register's clock latency against the mean of its clock's
+# registers, at each corner, as the constraints measure it for the port
+# budgets (::clock_arrival::measure, midway between early and late): a dict
+# of clock pin to {clock corner deviation_ps}.
+proc eco_port_deviations {stage regs} {
+  set found {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} continue
+    set latency {}
+    dict for {pin corners} $pins {
+      dict set latency [sta::get_full_name $pin] $corners
+    }
+    dict for {corner mean} $means {
+      set deviations {}
+      foreach reg $regs {
+        if {![dict exists $latency $reg $corner]} continue
+        set deviation [sta::time_sta_ui [expr {[dict get $latency $reg $corner] - $mean}]]
+        lappend deviations $deviation
+        dict lappend found $reg [list $name $corner $deviation]
+      }
+      if {[llength $deviations]} {
+        puts [format "eco: port registers %s %s %s: %d, mean of all its registers %.1f ps, deviation %.1f to %.1f ps" \
+          $stage $name $corner [llength $deviations] [sta::time_sta_ui $mean] \
+          [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations]]
+      }
+    }
+  }
+  return $found
+}
+
+set port_regs [eco_port_registers]
+set early {}
+dict for {reg deviations} [eco_port_deviations before $port_regs] {
+  foreach deviation $deviations {
+    if {[lindex $deviation 2] < -$::env(ECO_PORT_EARLY_PS)} {
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $reg]]] [get_pins $reg]
+      break
+    }
+  }
+}
+set port_buffers 0
+dict for {net pins} $early {
+  puts "eco: delaying [llength $pins] port registers on $net"
+  incr port_buffers
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $pins \
+    -buffer_name eco_port_clk_$port_buffers -net_name eco_port_clk_net_$port_buffers
+}
+puts "eco: $port_buffers port-register clock buffers"
+if {$port_buffers > 0} {
+  eco_port_deviations after $port_regs
+}
 repair_design -verbose
 # On a routed block repair_timing builds a net's buffer tree from its global
 # route to buffer, clone or remove buffers, and stops there with RSZ-0074, so

@@ -253,3 +253,25 @@ the last column give the diagnosis and the change that followed.
      - 150,631 (global route)
      - not measured
      - ``route.rst``
+   * - R8
+     - 3bae2c0, sign-off at 58f7ead
+     - R7's flow from an empty build folder to the routed database, then ``make signoff SIGNOFF_ARGS=--record``: ECO stage (11 hold buffers), final stage, views, whole sign-off, project checks; SIGNOFF FAIL on the port registers' clock spread alone
+     - +4.4 (sign-off, SS; TT +104.4, FF +157.2)
+     - 0.0 (0 endpoints)
+     - +10.1 (sign-off, FF; SS +25.1)
+     - 0 (sign-off ``electrical``)
+     - 0 router violations after eight iterations (3 h 03 min, 47.3 GB peak) and after the ECO route; sign-off ``routing`` and ``drc`` pass
+     - 150,642
+     - 20,302.5 (cells, sign-off)
+     - ``route.rst``, ``R8_signoff.txt``
+   * - R9
+     - this record's commit
+     - R8's routed database with the ECO stage's port-register clock step (18 leaf buffers, 82 registers) and its hold repair (88 more buffers); running when recorded
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ECO route running
+     - not measured
+     - not measured
+     - ``route.rst``

@@ -32,12 +32,17 @@ def read_summary(folder):
 
 def read_endpoints(folder):
     units = defaultdict(lambda: [0, 0.0, 0.0])
+    none_found = False
     for line in (folder / "endpoints.txt").read_text().splitlines():
         line = line.strip()
         if not line or line.startswith(("max_delay", "Required", "Endpoint", "---", "Delay")):
             continue
         # the timer's note that the two clocks share no period
         if line.startswith("[WARNING STA-1010]"):
+            continue
+        # the timer's whole answer when no endpoint has negative slack
+        if line == "No paths found.":
+            none_found = True
             continue
         match = ENDPOINT.match(line)
         if not match:
@@ -47,6 +52,8 @@ def read_endpoints(folder):
         entry[0] += 1
         entry[1] = min(entry[1], slack)
         entry[2] += slack
+    if none_found and units:
+        raise ValueError("endpoints.txt: 'No paths found.' beside endpoints")
     return units
 
 
