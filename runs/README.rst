@@ -265,7 +265,7 @@ the last column give the diagnosis and the change that followed.
      - 20,302.5 (cells, sign-off)
      - ``route.rst``, ``R8_signoff.txt``
    * - R9
-     - this record's commit
+     - a99e5cf
      - R8's routed database with the ECO stage's port-register clock step (18 leaf buffers, 82 registers) and its hold repair (88 more buffers); running when recorded
      - not measured
      - not measured
