@@ -266,12 +266,12 @@ the last column give the diagnosis and the change that followed.
      - ``route.rst``, ``R8_signoff.txt``
    * - R9
      - a99e5cf
-     - R8's routed database with the ECO stage's port-register clock step (18 leaf buffers, 82 registers) and its hold repair (88 more buffers); running when recorded
+     - R8's routed database with the ECO stage's port-register clock step (18 leaf buffers, 82 registers) and its hold repair (88 more buffers), routed; final stage and sign-off not recorded
+     - +4.4 (flow's extraction, SS)
+     - 0.0
+     - +9.4 (flow's extraction, FF)
      - not measured
-     - not measured
-     - not measured
-     - not measured
-     - ECO route running
+     - router: 2,746, 336, then 0 (ECO route, 1 h 23 min)
      - not measured
      - not measured
      - ``route.rst``

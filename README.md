@@ -105,8 +105,10 @@ Open (every item is in `signoff/pending`):
   delays every port register more than 36 ps early with one buffer a leaf
   net (`flow/eco.tcl`, `ECO_PORT_EARLY_PS`); on R8's database with
   sign-off's extraction that took the earliest to -36.9 ps before routing.
-  Run R9 is that ECO stage on R8's routed database; it has not been judged
-  by sign-off (`runs/route.rst`, "Run R9").
+  Run R9 is that ECO stage on R8's routed database: it routed to zero
+  violations with setup +4.4 ps and hold +9.4 ps at the flow's own
+  extraction, and has not been judged by sign-off (`runs/route.rst`,
+  "Run R9").
 - A clean `make signoff` takes about 8 h 45 min on this machine, against the
   5-hour target: detailed routing alone takes 3 h 03 min, and the ECO
   stage's route walks the whole die again (1 h 36 min in R8).
