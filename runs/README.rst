@@ -266,12 +266,12 @@ the last column give the diagnosis and the change that followed.
      - ``route.rst``, ``R8_signoff.txt``
    * - R9
      - a99e5cf
-     - R8's routed database with the ECO stage's port-register clock step (18 leaf buffers, 82 registers) and its hold repair (88 more buffers), routed; final stage and sign-off not recorded
-     - +4.4 (flow's extraction, SS)
+     - R8's routed database with the ECO stage's port-register clock step (18 leaf buffers, 82 registers) and its hold repair (88 more buffers), routed, final stage, views, ``make signoff`` at 9b011b2: SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +4.4 (sign-off, SS)
      - 0.0
-     - +9.4 (flow's extraction, FF)
-     - not measured
-     - router: 2,746, 336, then 0 (ECO route, 1 h 23 min)
-     - not measured
-     - not measured
+     - +9.4 (sign-off, FF)
+     - 0 (sign-off ``electrical``)
+     - router: 2,746, 336, then 0 (ECO route, 1 h 23 min); sign-off ``routing`` and ``drc`` pass
+     - 150,737
+     - 20,310.0 (cells, sign-off)
      - ``route.rst``
