@@ -98,10 +98,11 @@ through all 16 chains, the loop report and the views' read-back.
 
 Open: `signoff/pending` is empty.
 
-- The project's own checks of `make signoff` on R9's final database (loop
-  report, floorplan, reset simulation, scan shift, view read-back, clock
-  report) were still running when this was written; they passed on R8's,
-  which differs only by the ECO stage's buffers.
+- The project's own checks of `make signoff` on R9's final database passed:
+  loop slack +27.7, +38.2 and +42.2 ps (engines 0 to 2), floorplan, pins and
+  M7 tracks, SLVT share 2.6%, 150,737 cells against the planned 152,660,
+  the reset simulation, the scan shift through all 16 chains and the views'
+  read-back (`runs/R9_signoff.txt`).
 - A clean `make signoff` takes about 8 h 45 min on this machine, against the
   5-hour target: detailed routing alone takes 3 h 03 min, and the ECO
   stage's route walks the whole die again (1 h 23 min in R9). R9 itself was
