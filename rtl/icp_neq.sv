@@ -96,6 +96,7 @@ module icp_neq (
   logic [LOW_BITS-1:0]     acc_low [GROUPS][4];
   logic [HIGH_BITS-1:0]    acc_high [GROUPS][4];
   logic [LOW_BITS-1:0]     count_low;
+  logic [LOW_BITS-1:0]     count_read;
   logic [HIGH_BITS-1:0]    count_high;
   logic                    count_carry;
   logic [51:0]             sums [SUMS];
@@ -354,6 +355,7 @@ module icp_neq (
       logic                 low_clk;
       logic                 high_clk;
       logic [LOW_BITS-1:0]  low_value;
+      logic [LOW_BITS-1:0]  low_read;
       logic [HIGH_BITS-1:0] high_value;
 
       icp_clock_gate u_low_gate (
@@ -374,20 +376,25 @@ module icp_neq (
         low_value <= low_next[group];
       end
 
+      // The read port takes the low half from a copy loaded with the high
+      // half, because the high half adds the carry a cycle later and a live
+      // read must not pair a new low half with an old high half.
       always_ff @(posedge high_clk) begin
         high_value <= high_next[group];
+        low_read <= clear ? '0 : low_value;
       end
 
       assign acc_low[group][slot] = low_value;
       assign acc_high[group][slot] = high_value;
-      assign sums[SUM_SLOT[group][slot]] = {high_value, low_value};
+      assign sums[SUM_SLOT[group][slot]] = {high_value, low_read};
     end
   end
 
-  // match count
+  // match count, read in step with its high half like the sums
   always_ff @(posedge clk) begin
     if (clear) begin
       count_low <= '0;
+      count_read <= '0;
       count_high <= '0;
     end else begin
       if (token[9]) begin
@@ -395,12 +402,13 @@ module icp_neq (
       end
       if (token[10]) begin
         count_high <= count_high + HIGH_BITS'(count_carry);
+        count_read <= count_low;
       end
     end
     count_carry <= &count_low;
   end
 
-  assign sums[SUMS-1] = {count_high, count_low};
+  assign sums[SUMS-1] = {count_high, count_read};
 
   // read port
   // The index is decoded into a one-hot register first, so that the read

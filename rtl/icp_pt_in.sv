@@ -9,6 +9,7 @@ module icp_pt_in (
   output logic        s_pt_tready,
   output logic        q0_valid,
   input  logic        q0_ready,
+  input  logic        q0_drop,
   output logic [63:0] q0_data,
   output logic        q0_last,
   output logic        q1_valid,
@@ -84,7 +85,7 @@ module icp_pt_in (
   end
 
   // queues by tdest
-  assign queue_push[0] = main_pop && !main_dest;
+  assign queue_push[0] = main_pop && !main_dest && !q0_drop;
   assign queue_push[1] = main_pop && main_dest;
   assign queue_pop[0]  = q0_valid && q0_ready;
   assign queue_pop[1]  = q1_valid && q1_ready;
@@ -99,7 +100,7 @@ module icp_pt_in (
     logic [3:0] count;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || (g == 0 && q0_drop)) begin
         write_index <= '0;
         read_index  <= '0;
         count       <= '0;

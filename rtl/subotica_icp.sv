@@ -100,6 +100,7 @@ module subotica_icp #(
   // point queues
   logic        q0_valid;
   logic        q0_ready;
+  logic        q0_drop;
   logic [63:0] q0_data;
   logic        q0_last;
   logic        q1_valid;
@@ -118,6 +119,7 @@ module subotica_icp #(
     .s_pt_tready(s_pt_tready),
     .q0_valid   (q0_valid),
     .q0_ready   (q0_ready),
+    .q0_drop    (q0_drop),
     .q0_data    (q0_data),
     .q0_last    (q0_last),
     .q1_valid   (q1_valid),
@@ -153,6 +155,7 @@ module subotica_icp #(
     .q0_ready     (q0_ready),
     .q0_data      (q0_data),
     .q0_last      (q0_last),
+    .q0_drop      (q0_drop),
     .job_load     (job_load),
     .job_a        (job_a),
     .job_ready    (job_ready),
