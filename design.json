@@ -59,13 +59,13 @@
     "seconds": 36,
     "plusargs": [
       "+test=workload",
-      "+test=normals",
+      "+test=normals,abandon",
       "+test=self_match",
       "+test=yaw_wrap",
       "+test=two_passes",
-      "+test=saturation",
+      "+test=saturation,live_sums",
       "+test=gaps +seed=1",
-      "+test=gaps +seed=2",
+      "+test=gaps,abandon +seed=2",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=regs",

@@ -6,7 +6,8 @@ later by a second reading of the plan and the requirements. Each finding
 below gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Model tests are in
 ``model/test_icp_model.py``, bench runs are the ``+test=`` runs of
-``tb/subotica_icp_tb.sv``.
+``tb/subotica_icp_tb.sv``. Rows D1 and D2 are defects of release 1.0's RTL,
+seen at the ports with legal input.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,28 @@ and the test or run that covers it. Model tests are in
      - model test of the narrow patch; bench ``edges`` (windows whose trace
        sits just above a power of two)
      - model test passes; ``edges`` passes
+   * - D1
+     - A read of SUMk_LO during a pass could return a word that the sum never
+       held. The high half adds the low half's carry a cycle after the low
+       half is written, and a read in that cycle paired the new low half with
+       the old high half, off by a multiple of 2^26.
+     - high
+     - Read every accumulator and the match count as the high half with a
+       copy of the low half loaded on the high half's clock.
+     - bench ``live_sums`` (in the ``saturation,live_sums`` run)
+     - fails on release 1.0's RTL with 10 torn words in 396 reads, passes on
+       the repaired RTL
+   * - D2
+     - NORMAL_ENABLE cleared in mid-frame left the frame's waiting beats in
+       the skid buffer and tdest 0 queue, and they began the next frame. Every
+       later beat was shifted, the next ``tlast`` fell on another beam and was
+       ignored, and frames stayed shifted until a core reset.
+     - high
+     - A clear after a frame's first beat and before its ``tlast`` beat
+       empties the tdest 0 queue and drops tdest 0 beats until the bit is set
+       again. A clear between frames still keeps the next frame's beats.
+     - bench ``abandon`` (in the ``normals,abandon`` and
+       ``gaps,abandon +seed=2`` runs); model test of the abandoned frame
+     - both runs fail on release 1.0's RTL (the offered beat is never taken
+       and 529 of 640 outputs arrive), and pass on the repaired RTL with 8
+       outputs of the abandoned frame before the 640 of the next three

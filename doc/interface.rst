@@ -232,7 +232,9 @@ Beats with ``s_pt_tdest`` = 0 belong to the frame whose normals are being
 estimated. They are sent in column order, beam 0 to 127 within a column, and
 ``s_pt_tlast`` on beam 127 of the last column ends the frame. ``s_pt_tlast``
 on another beam is ignored. Each such beat gives exactly one output beat on
-``m_nrm``, in the same order, and the last one carries ``m_nrm_tlast``.
+``m_nrm``, in the same order, and the last one carries ``m_nrm_tlast``. A
+frame has any number of whole columns, 1,024 for a full scan, and the column
+field counts modulo 1,024.
 
 Beats with ``s_pt_tdest`` = 1 are the points of a correspondence pass, in the
 same order, and ``s_pt_tlast`` on such a beat ends the pass's point stream.
@@ -255,10 +257,11 @@ beam 0 to 127 within a column, with ``s_ref_tlast`` on the last beat. Columns
 are whole (128 beats, each beam once) and ascend by one modulo 1,024. A column
 is used only once all 128 of its beats have been written. With a short or
 skipped column the results are no longer independent of stream timing. Beats are taken only
-while a pass is active and before that pass's reference ``tlast``. Once all
-the pass's points have read the band, the remaining beats up to the reference
-``tlast`` are accepted and dropped. Beats of the next pass wait for its
-``START``.
+while a pass is active and before that pass's reference ``tlast``.
+``s_ref_tready`` is low while no pass is active, so no reference beat is taken
+before ``START``. Once all the pass's points have read the band, the remaining
+beats up to the reference ``tlast`` are accepted and dropped. Beats of the
+next pass wait for its ``START``.
 
 Output stream
 -------------
@@ -277,9 +280,10 @@ An access is a four-phase handshake on ``clk_cfg``. The master drives
 all four until ``cfg_ack`` rises. The block performs the access in
 ``clk_core`` and raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The
 master then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The next
-request may rise in the cycle after ``cfg_ack`` is seen low. An access takes
-about 3 ``clk_cfg`` and 3 ``clk_core`` cycles each way, about 50 ns. After a
-write, ``cfg_rdata`` is zero. ``cfg_rdata`` changes only in the cycle in which
+request may rise in the cycle after ``cfg_ack`` is seen low. ``clk_cfg`` may
+stop between accesses once ``cfg_ack`` is low. An access takes about 3
+``clk_cfg`` and 3 ``clk_core`` cycles each way, about 50 ns. After a write,
+``cfg_rdata`` is zero. ``cfg_rdata`` changes only in the cycle in which
 ``cfg_ack`` rises.
 
 Registers are 32 bits wide at word addresses. Unused bits read as zero, and
@@ -355,12 +359,20 @@ zero and ignores writes.
 The accumulators are, in order: the 21 terms of J^T J (00, 01, 02, 03, 04,
 05, 11, 12, ..., 55), the six terms of J^T e, e^2 and the match count.
 
-``NORMAL_ENABLE`` = 0 makes the window unit take no tdest 0 beat, so they
-wait in the tdest 0 queue. Cleared between frames, once the last output beat
-of the frame has been taken, it has no other effect. Cleared in mid-frame, it
-abandons the frame: points whose windows were not complete give no output,
-and which those are depends on timing. When it is set again, the next tdest 0
-beat starts a new frame.
+``NORMAL_ENABLE`` = 0 makes the window unit take no tdest 0 beat. Cleared
+between frames, once the last output beat of the frame has been taken, it has
+no other effect, and the next frame's beats wait in the tdest 0 queue. Cleared
+earlier, it abandons the frame. Points whose windows were not complete give no
+output, and which those are depends on timing. Only a frame whose windows
+were all completed gives an output with ``m_nrm_tlast``.
+
+When the frame's ``tlast`` beat has not been taken, the abandon also drops the
+frame's beats that wait in the block, and every tdest 0 beat offered until
+``NORMAL_ENABLE`` is set again. A DMA engine must therefore stop the abandoned
+frame and see its last offered beat taken before it sets ``NORMAL_ENABLE``,
+and must offer the next frame only after that write. The first tdest 0 beat
+after ``NORMAL_ENABLE`` changes from 0 to 1 starts a new frame. A write of 1
+while ``NORMAL_ENABLE`` is 1 has no effect.
 
 Requests that meet
 ------------------
@@ -377,8 +389,8 @@ Requests that meet
    * - write to a shadow register during a pass
      - takes effect in the shadow set, used from the next ``START``
    * - read of ``SUM*`` during a pass
-     - returns the live value, so the two halves of one sum may come from
-       different points
+     - returns the live value. Each word is that word of a value the sum held,
+       but the two words of one sum may come from different points.
    * - band read and reference write on one bank in one cycle
      - the read takes the bank, the write waits
    * - point stream ``tlast`` before reference ``tlast``
@@ -401,15 +413,17 @@ Resets
      - every core register returns to its reset value, the beam table and the
        sums included. ``s_pt_tready`` and ``s_ref_tready`` are low,
        ``m_nrm_tvalid`` is low, and beats in flight are lost. No register
-       access is performed. A write acknowledged before the reset is undone.
+       access is performed once the core registers have taken their reset
+       values, within 4 edges of ``clk_core`` after the fall. An access
+       performed before then is acknowledged and, for a write, undone.
    * - ``rst_core_n`` low during an access
      - a request that was not yet performed waits and is performed after the
        core reset ends. An acknowledge already given stays until ``cfg_req``
        falls. ``cfg_ack`` never pulses twice for one request.
    * - ``rst_cfg_n`` low
-     - ``cfg_ack`` is low and the handshake state on both sides is cleared. A
-       write already performed stays. The master starts its access again after
-       the reset.
+     - ``cfg_ack`` and ``cfg_rdata`` are low and the handshake state on both
+       sides is cleared. A write already performed stays. The master starts its
+       access again after the reset.
    * - access in the first cycle after a reset ends
      - performed normally, after the synchronizers have passed the reset
        release

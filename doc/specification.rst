@@ -102,12 +102,17 @@ that the registered beat is bound for is full, so a full queue holds back
 the beats of the other kind behind it. The tdest 0 queue feeds ``u_window``
 and the tdest 1 queue feeds ``u_proj``.
 
+When ``NORMAL_ENABLE`` is cleared after a frame's first beat and before its
+``tlast`` beat, ``u_window`` raises ``q0_drop`` until the bit is set again.
+The tdest 0 queue is then held empty, and every tdest 0 beat that leaves the
+skid buffer is dropped, so no beat of the abandoned frame reaches the next one.
+
 Window unit
 ~~~~~~~~~~~
 
 ``u_window`` counts beam and column from the frame start: the first tdest 0
-beat after reset, after ``NORMAL_ENABLE`` is set, or after the beat that ends
-the previous frame. A frame ends with ``tlast`` on beam 127. A ``tlast`` on
+beat after reset, after ``NORMAL_ENABLE`` changes from 0 to 1, or after the
+beat that ends the previous frame. A frame ends with ``tlast`` on beam 127. A ``tlast`` on
 another beam is ignored. The column number is taken modulo 1,024.
 
 The line buffer ``u_line_ram`` (256 x 64) holds columns c-1 and c-2 at
@@ -148,6 +153,10 @@ shift no eigenvalue exceeds 2^22 + 2. Normalizing on the largest term to the
 24-bit input range instead would let an eigenvalue reach three times full
 scale, and the vectoring pair 8.14 times, past its 27-bit register (design
 review, finding S4).
+
+Because the shift never moves C left, a window with a small trace is
+diagonalized on few bits, and its normal lies within 0.004 rad of the
+eigenvector of C for T >= 2^16 but can be up to 90 degrees off for T < 2^10.
 
 Dispatch and collection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,7 +214,7 @@ A rotation of pair (p, q), with r the third index, runs as follows.
 
 The double step turns the vectoring pair through 2θ while the other pairs
 turn through θ, with no angle register. Because the pair starts with X >= 0,
-θ lies within ±45 degrees. The pair grows by K^2 = 2.712, so with |X|, |Y| at
+θ lies within ±45 degrees. The pair grows by K^2 = 2.712, so with \|X\|, \|Y\| at
 most 2^22 + 2 it stays below 2^24, two bits inside its 27-bit register.
 
 After the ninth rotation the engine selects the column k of V whose diagonal
@@ -266,8 +275,14 @@ Projection
    when E[j + 2^k] <= el. Then, when j < 127 and E[j+1] - el < el - E[j]
    (17-bit signed differences), j becomes j + 1. For an ascending table the
    result is the nearest entry, the lower index when two neighbouring entries
-   are equally near, and the last of several equal entries. Any table
-   contents give a defined result.
+   are equally near, and, of several equal entries, the last when el is at or
+   above them and the first when it is below them. Any table contents give a
+   defined result.
+
+Because the azimuth CORDIC runs on q without scaling and its shifts truncate,
+its error grows as 1/r_xy, up to 81 BAU near r_xy = 2^9 (1 m), 44 BAU at 2 m
+and under 7 BAU beyond 16 m, and a point near the sensor can map to the
+neighbouring column (a column is 64 BAU).
 
 Reference band
 ~~~~~~~~~~~~~~
@@ -290,11 +305,12 @@ where k counts the pass's tdest 1 beats from 0. The band centre follows the
 point's position in the stream and the yaw offset that software sets for the
 pass, never the prediction, so no single point can move it.
 
-- The oldest waiting point reads the band once c_hi >= m + 3, or once the
-  reference stream has delivered its ``tlast``.
-- The reference stream writes only while no column is complete yet or c_hi
-  < m_r + 4, where m_r is the band centre of the oldest point that has not yet
-  read the band.
+- The oldest waiting point reads the band once the signed difference
+  c_hi - m is at least 3, or once the reference stream has delivered its
+  ``tlast``.
+- The reference stream writes only while no column is complete yet or
+  c_hi - m_r is less than 4, where m_r is the band centre of the oldest point
+  that has not yet read the band.
 - After the tdest 1 ``tlast`` has read the band, the remaining reference beats
   up to the reference ``tlast`` are accepted and dropped.
 
@@ -337,6 +353,11 @@ product use three 18 x 10 multipliers over four cycles. The 28 accumulated
 products share seven multipliers over the same four cycles: three of 18 x 18
 and four of 18 x 10, which always take a normal component as one operand.
 Each multiplier has two pipeline stages.
+
+Each accumulator is held as two 26-bit halves, and the high half adds the low
+half's carry one cycle after the low half is written. The read port pairs the
+high half with a copy of the low half that is loaded with it, so a read during
+a pass returns a value that the sum held. The match count is read the same way.
 
 Memories
 --------

@@ -456,6 +456,54 @@ def case_saturation(table):
     return case
 
 
+
+# register reads and frames
+
+def case_live_sums(table):
+    """Passes in which every point adds the same terms, so that every value
+    a sum holds is a multiple of its last value over the match count."""
+    rng = random.Random(108)
+    rotation = [16384, 0, 0, 0, 16384, 0, 0, 0, 16384]
+    translation = (0, 0, 0)
+    column = 128
+    case = Case("live_sums", table)
+
+    # 7 band centres of 128 points each lie within 3 columns of the point
+    yaw_columns = column - 3
+    columns = [yaw_columns - 4 + index for index in range(14)]
+    azimuth = 2 * math.pi * column / model.COLUMNS
+    shapes = [((7000, -9000, 5000), [300, -411, 250]),
+              ((-20000, 15000, -3000), [-511, 200, 77]),
+              ((900, 400, -700), [40, 500, -180]),
+              ((12000, 20000, 16000), [511, 511, -511])]
+    for beam, (offset, normal) in zip((70, 20, 100, 45), shapes):
+        pixels = background(rng, columns)
+        qx = 12000
+        qy = qx * math.tan(azimuth)
+        qz = math.hypot(qx, qy) * math.tan(to_radians(table[beam]))
+        xyz = [math.floor(value + 0.5) for value in (qx, qy, qz)]
+        q, point_column, point_beam = model.project(xyz, rotation, translation, table)
+        r = [model.saturate(value + delta, 32767) for value, delta in zip(q, offset)]
+        pixels[(point_beam, point_column)] = model.pack_pixel(r, normal, True, point_beam, point_column, beam)
+        points = [(k == 895, 1, model.pack_point(*xyz, True, k)) for k in range(896)]
+        case.add(pass_writes(rotation, translation, 0xFFFFFFFF, yaw_columns), points,
+                 pixel_beats(pixels, columns), True)
+    return case
+
+
+def case_abandon(table):
+    """Frames A (3 columns), B (2), C (1) and B again. The bench abandons A
+    part way and clears NORMAL_ENABLE between C and the second B."""
+    rng = random.Random(109)
+    words = scan(range(8), IDENTITY, rng, tag_base=16384)
+    case = Case("abandon", table)
+    case.add([], frame_beats(words[:384], 0), [], False)
+    case.add([], frame_beats(words[384:640], 0), [], False)
+    case.add([], frame_beats(words[640:768], 0), [], False)
+    case.add([], frame_beats(words[384:640], 0), [], False)
+    return case
+
+
 # edge cases
 
 CORNERS = (0, 2, 6, 8)
@@ -671,7 +719,7 @@ def case_edges(table):
 
 
 CASES = (case_normals, case_self_match, case_yaw_wrap, case_two_passes,
-         case_saturation, case_gaps, case_workload, case_edges)
+         case_saturation, case_gaps, case_workload, case_edges, case_live_sums, case_abandon)
 
 
 def main():

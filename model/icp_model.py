@@ -419,6 +419,7 @@ class Block:
         self.output = []
         self.frame = []
         self.emitted = 0
+        self.dropping = False
 
         self._clear_pass()
         self.band_pixels = {}
@@ -442,8 +443,10 @@ class Block:
         data = to_unsigned(data, 32)
         if addr == ADDR_CONTROL:
             enable = data & 1
-            if self.control and not enable:
+            if self.control and not enable and self.frame:
                 self._abandon_frame()
+            if enable:
+                self.dropping = False
             self.control = enable
         elif addr == ADDR_COMMAND:
             if data & 1:
@@ -514,7 +517,7 @@ class Block:
     def push_point(self, word, dest, last=False):
         if dest:
             self.point_queue.append((word, bool(last)))
-        else:
+        elif not self.dropping:
             self.normal_queue.append((word, bool(last)))
 
     def push_ref(self, word, last=False):
@@ -566,6 +569,8 @@ class Block:
     def _abandon_frame(self):
         self.frame = []
         self.emitted = 0
+        self.normal_queue.clear()
+        self.dropping = True
 
     # correspondence path
 
@@ -582,13 +587,13 @@ class Block:
         if self.ref_done:
             return True
         centre = self.waiting[0][4]
-        return self.c_hi is not None and column_difference(self.c_hi, centre + 3) >= 0
+        return self.c_hi is not None and column_difference(self.c_hi, centre) >= 3
 
     def _write_allowed(self):
         if self.points_done or self.c_hi is None:
             return True
         centre = band_centre(self.points_read, self.yaw)
-        return column_difference(self.c_hi, centre + 4) < 0
+        return column_difference(self.c_hi, centre) < 4
 
     def _take_ref(self):
         word, last = self.ref_queue.popleft()

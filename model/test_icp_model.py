@@ -597,6 +597,42 @@ def test_normal_frames_back_to_back():
     assert [word for word, _ in block.output] == model.normal_frame(first) + model.normal_frame(second)
 
 
+def test_normal_frame_abandoned():
+    """normal path: a clear in mid-frame drops the frame's waiting beats, one between frames keeps them"""
+    rng = random.Random(15)
+    first = gen_cases.scan(range(3), gen_cases.IDENTITY, rng)
+    second = gen_cases.scan(range(2), gen_cases.IDENTITY, rng)
+    block = model.Block()
+    for word in first[:200]:
+        block.push_point(word, 0)
+    block.run()
+    for word in first[200:230]:
+        block.push_point(word, 0)
+    block.write(model.ADDR_CONTROL, 0)
+    emitted = len(block.output)
+    for word in first[230:260]:
+        block.push_point(word, 0)
+    block.write(model.ADDR_CONTROL, 1)
+    block.write(model.ADDR_CONTROL, 1)
+    for index, word in enumerate(second):
+        block.push_point(word, 0, index == len(second) - 1)
+    block.run()
+    assert emitted == 199 - 128
+    assert [word for word, _ in block.output[:emitted]] == model.normal_frame(first)[:emitted]
+    assert not any(last for _, last in block.output[:emitted])
+    assert block.output[emitted:] == [(word, index == len(second) - 1)
+                                      for index, word in enumerate(model.normal_frame(second))]
+
+    block.write(model.ADDR_CONTROL, 0)
+    for index, word in enumerate(second):
+        block.push_point(word, 0, index == len(second) - 1)
+    block.run()
+    assert len(block.output) == emitted + len(second)
+    block.write(model.ADDR_CONTROL, 1)
+    block.run()
+    assert [word for word, _ in block.output[emitted + len(second):]] == model.normal_frame(second)
+
+
 def test_cases_up_to_date():
     """vectors: tests/cases matches the generator"""
     table = gen_cases.beam_table()

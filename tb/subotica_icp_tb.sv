@@ -30,6 +30,7 @@ module subotica_icp_tb;
   // time limits in cycles
   localparam int CFG_TIMEOUT    = 400;
   localparam int STREAM_TIMEOUT = 60000;
+  localparam int STALL_CYCLES   = 400;
   localparam int PASS_POLLS     = 1500;
   localparam real WATCHDOG_NS   = 2.5e5;
 
@@ -116,6 +117,7 @@ module subotica_icp_tb;
 
   real   period_ns;
   string test_name;
+  string test_list;
   int    seed;
   int    errors;
   int    engines;
@@ -383,6 +385,9 @@ module subotica_icp_tb;
 
   // stream drivers
   bit stream_abort;
+  int pt_stop_after;
+  bit pt_stopping;
+  bit pt_stopped;
   int t1_cycle [MAX_POINTS];
   int t1_count;
   int pt_taken;
@@ -406,6 +411,7 @@ module subotica_icp_tb;
     int  spacing;
     int  cycle;
     int  stalled;
+    int  stop_count;
 
     forever begin
       wait (pt_cmd_valid);
@@ -418,6 +424,9 @@ module subotica_icp_tb;
       spacing = (160 + engines - 1) / engines;
       cycle = 0;
       stalled = 0;
+      stop_count = 0;
+      pt_stopping = 0;
+      pt_stopped = 0;
       while (index < pt_cmd_first + pt_cmd_count) begin
         @(negedge clk_core);
         cycle++;
@@ -445,6 +454,17 @@ module subotica_icp_tb;
             fail($sformatf("s_pt beat %0d not taken within %0d cycles", index, STREAM_TIMEOUT));
             break;
           end
+        end
+        // A DMA engine that gives up on a stalled frame keeps its offered beat
+        // valid. The stall counts once s_pt_tready has stayed low for longer
+        // than an engine takes for a normal.
+        if (pt_stop_after > 0 && !pt_stopping) begin
+          stop_count = s_pt_tready !== 1'b1 ? stop_count + 1 : 0;
+          if (stop_count >= STALL_CYCLES + pt_stop_after) pt_stopping = 1;
+        end
+        if (pt_stopping && !presented) begin
+          pt_stopped = 1;
+          break;
         end
         if (!presented) begin
           rng_pt = xorshift(rng_pt);
@@ -544,6 +564,10 @@ module subotica_icp_tb;
   // output monitor
   int nrm_seen;
   int nrm_limit;
+  bit nrm_hold;
+  bit nrm_record;
+  int rec_count;
+  logic [128:0] rec_mem [MAX_NRM];
   int mon_cycle;
   bit nrm_random_ready;
   int out_cycle [MAX_NRM];
@@ -551,7 +575,10 @@ module subotica_icp_tb;
 
   always @(posedge clk_core) begin
     mon_cycle++;
-    if (checks_on && m_nrm_tvalid === 1'b1 && m_nrm_tready === 1'b1) begin
+    if (nrm_record && m_nrm_tvalid === 1'b1 && m_nrm_tready === 1'b1) begin
+      if (rec_count < MAX_NRM) rec_mem[rec_count] = {m_nrm_tlast, m_nrm_tdata};
+      rec_count++;
+    end else if (checks_on && m_nrm_tvalid === 1'b1 && m_nrm_tready === 1'b1) begin
       if (nrm_seen >= nrm_limit) begin
         fail($sformatf("unexpected m_nrm beat %0d (tlast %b, data %h), only %0d expected",
                        nrm_seen, m_nrm_tlast, m_nrm_tdata, nrm_limit));
@@ -566,7 +593,7 @@ module subotica_icp_tb;
       nrm_seen++;
     end
     rng_nrm = xorshift(rng_nrm);
-    m_nrm_tready <= nrm_random_ready ? (rng_nrm[1:0] != 2'd0) : 1'b1;
+    m_nrm_tready <= nrm_hold ? 1'b0 : nrm_random_ready ? (rng_nrm[1:0] != 2'd0) : 1'b1;
   end
 
   task automatic expect_outputs(input int count);
@@ -703,6 +730,60 @@ module subotica_icp_tb;
     $display("%s: %0d ID reads, %0d restarted by a register port reset", what, reads, cfg_restarts);
   endtask
 
+  // live sum reads
+  // Every point of a live_sums pass adds the same terms, so each word read
+  // must be that word of i times the last sum over the match count, for some
+  // i up to the count.
+  bit live_reads;
+
+  task automatic live_sum_reads(input string what, input int sum_base);
+    logic [31:0] value;
+    logic [63:0] step;
+    logic [63:0] total;
+    logic [51:0] held;
+    logic [31:0] word;
+    longint      count;
+    int          k;
+    bit          high;
+    bit          found;
+    int          reads;
+    int          misses;
+
+    reads = 0;
+    misses = 0;
+    count = longint'(sums_mem[sum_base + NUM_SUMS - 1]);
+    if (count == 0) begin
+      fail($sformatf("%s: live_sums case has no matches", what));
+      return;
+    end
+    while (!streams_done) begin
+      rng_cfg = xorshift(rng_cfg);
+      k = int'(rng_cfg[12:0]) % NUM_SUMS;
+      high = rng_cfg[20];
+      cfg_read(ADDR_SUM + 10'(2 * k) + 10'(high), value);
+      reads++;
+      total = {{12{sums_mem[sum_base + k][51]}}, sums_mem[sum_base + k]};
+      step = 64'($signed(total) / count);
+      if ($signed(step) * count != $signed(total)) begin
+        fail($sformatf("%s: SUM%0d of the case is not a multiple of the match count", what, k));
+        return;
+      end
+      found = 0;
+      for (longint i = 0; i <= count && !found; i++) begin
+        held = 52'($signed(step) * i);
+        word = high ? {{12{held[51]}}, held[51:32]} : held[31:0];
+        found = value === word;
+      end
+      if (!found) begin
+        misses++;
+        fail($sformatf("%s: live read %0d of SUM%0d_%s gave %h, which is no word of a value the sum held",
+                       what, reads, k, high ? "HI" : "LO", value));
+      end
+    end
+    if (reads < 50) fail($sformatf("%s: only %0d live sum reads during the pass", what, reads));
+    $display("%s: %0d live sum reads, %0d of them no word of a value the sum held", what, reads, misses);
+  endtask
+
   // writes during a pass must be refused
   task automatic refused_writes(input string what);
     logic [31:0] status;
@@ -803,6 +884,7 @@ module subotica_icp_tb;
         end
         if (refuse) refused_writes(what);
         if (cfg_noise) register_noise(what);
+        if (live_reads) live_sum_reads(what, sum_base);
       end
     join
     pass_running = 0;
@@ -996,6 +1078,117 @@ module subotica_icp_tb;
         if (value !== reset_value(address)) begin
           fail($sformatf("%s: 0x%03h reads %h, expected %h", what, address, value, reset_value(address)));
         end
+      end
+    end
+  endtask
+
+  // NORMAL_ENABLE cleared in mid-frame and between frames
+  task automatic wait_record_idle(input int idle_cycles);
+    int idle;
+    int last;
+
+    idle = 0;
+    last = rec_count;
+    while (idle < idle_cycles) begin
+      @(posedge clk_core);
+      if (rec_count != last) begin
+        idle = 0;
+        last = rec_count;
+      end else begin
+        idle++;
+      end
+    end
+  endtask
+
+  task automatic test_abandon();
+    bit ok;
+    int frame_a;
+    int frame_b;
+    int frame_c;
+    int taken_a;
+    int leftover;
+    int whole;
+    int pause;
+
+    load_case("abandon", ok);
+    if (!ok) return;
+    frame_a = int'(meta_mem[4]);
+    frame_b = int'(meta_mem[8]);
+    frame_c = int'(meta_mem[12]);
+    if (n_passes != 4 || int'(meta_mem[16]) != frame_b || n_nrm != frame_a + 2 * frame_b + frame_c) begin
+      fail("abandon: case does not hold frames A, B, C and B");
+      return;
+    end
+    write_registers(1'b1, 0, 0);
+    rec_count = 0;
+    nrm_record = 1;
+    nrm_hold = 1;
+
+    // frame A until the block stalls, then given up part way
+    rng_cfg = xorshift(rng_cfg);
+    pt_stop_after = 20 + int'(rng_cfg[15:0]) % 51;
+    taken_a = pt_taken;
+    fork
+      drive_points(0, frame_a, 1'b0, 1'b0, 1'b0);
+    join_none
+    wait (pt_cmd_valid);
+    wait (pt_stopping || !pt_cmd_valid);
+    if (!pt_stopping) begin
+      fail("abandon: frame A was taken whole, so no frame was abandoned");
+      return;
+    end
+
+    // the beat still offered is dropped once NORMAL_ENABLE is clear
+    cfg_write(ADDR_CONTROL, 32'h0000_0000);
+    nrm_hold = 0;
+    wait (!pt_cmd_valid);
+    taken_a = pt_taken - taken_a;
+    pt_stop_after = 0;
+    if (!pt_stopped) fail("abandon: frame A's offered beat was not taken after NORMAL_ENABLE was cleared");
+    rng_cfg = xorshift(rng_cfg);
+    pause = 200 + int'(rng_cfg[15:0]) % 801;
+    repeat (pause) @(posedge clk_core);
+    cfg_write(ADDR_CONTROL, 32'h0000_0001);
+    $display("abandon: frame A stopped after %0d of %0d beats, NORMAL_ENABLE clear for %0d cycles",
+             taken_a, frame_a, pause);
+
+    // frames B and C whole
+    drive_points(frame_a, frame_b + frame_c, 1'b0, 1'b0, 1'b0);
+    wait_record_idle(3000);
+
+    // cleared between frames, the next frame's beats wait for it
+    cfg_write(ADDR_CONTROL, 32'h0000_0000);
+    fork
+      drive_points(frame_a + frame_b + frame_c, frame_b, 1'b0, 1'b0, 1'b0);
+      begin
+        repeat (300) @(posedge clk_core);
+        if (s_pt_tready !== 1'b0) fail("abandon: s_pt_tready high with NORMAL_ENABLE clear between frames");
+        cfg_write(ADDR_CONTROL, 32'h0000_0001);
+      end
+    join
+    wait_record_idle(3000);
+    nrm_record = 0;
+
+    // outputs: a prefix of A, then B, C and B exactly
+    whole = 2 * frame_b + frame_c;
+    leftover = rec_count - whole;
+    $display("abandon: %0d outputs, %0d of them from frame A", rec_count, leftover);
+    if (leftover < 0 || leftover > taken_a || rec_count > MAX_NRM) begin
+      fail($sformatf("abandon: %0d outputs, expected %0d from frames B, C and B after at most %0d from A",
+                     rec_count, whole, taken_a));
+      return;
+    end
+    for (int i = 0; i < leftover; i++) begin
+      if (rec_mem[i] !== {1'b0, nrm_mem[i][127:0]}) begin
+        fail($sformatf("abandon: output %0d of frame A: got tlast %b data %h, expected tlast 0 data %h",
+                       i, rec_mem[i][128], rec_mem[i][127:0], nrm_mem[i][127:0]));
+      end
+    end
+    for (int i = 0; i < whole; i++) begin
+      if (rec_mem[leftover + i] !== nrm_mem[frame_a + i][128:0]) begin
+        fail($sformatf("abandon: output %0d after frame A: got tlast %b data %h, expected tlast %b data %h",
+                       i, rec_mem[leftover + i][128], rec_mem[leftover + i][127:0],
+                       nrm_mem[frame_a + i][128], nrm_mem[frame_a + i][127:0]));
       end
     end
   endtask
@@ -1447,6 +1640,27 @@ module subotica_icp_tb;
     if (cfg_restarts == 0) fail("no register access was cut by a register port reset during the pass");
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload", "normals", "self_match", "yaw_wrap", "saturation", "two_passes", "gaps", "edges": begin
+        stray_last = name == "normals";
+        run_case(name, name == "gaps", name == "two_passes", name == "workload");
+        if (name == "workload") report_workload();
+      end
+      "live_sums": begin
+        stray_last = 0;
+        live_reads = 1;
+        run_case("live_sums", 1'b0, 1'b0, 1'b0);
+        live_reads = 0;
+      end
+      "abandon": test_abandon();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     errors = 0;
     engines = 4;
@@ -1507,18 +1721,18 @@ module subotica_icp_tb;
     power_on_reset();
     read_engines();
 
-    case (test_name)
-      "workload", "normals", "self_match", "yaw_wrap", "saturation", "two_passes", "gaps", "edges": begin
-        stray_last = test_name == "normals";
-        run_case(test_name, test_name == "gaps", test_name == "two_passes", test_name == "workload");
-        if (test_name == "workload") report_workload();
+    // a run can hold several tests, separated by commas, one after the other
+    test_list = {test_name, ","};
+    while (test_list.len() > 0) begin
+      int comma;
+      string name;
 
-      end
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "regs": test_regs();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+      comma = 0;
+      while (test_list[comma] != ",") comma++;
+      name = test_list.substr(0, comma - 1);
+      test_list = test_list.substr(comma + 1, test_list.len() - 1);
+      run_test(name);
+    end
 
     repeat (20) @(posedge clk_cfg);
     if (errors == 0 && port_failures == 0) begin
