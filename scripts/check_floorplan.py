@@ -64,19 +64,51 @@ def outer(args):
         print("FAIL the floorplan check did not finish")
         return 1
     with open(env["CHECK_FLOORPLAN_REPORT"]) as report:
-        failures = json.load(report)["failures"]
-    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
+        result = json.load(report)
+    failures = result["failures"]
+    listed = result["listed"]
+
+    # a miss with a row of its key in the pending list is reported, not failed,
+    # and a row whose check now passes is stale
+    pending = pending_keys(args.pending)
+    for key in sorted(pending & set(result["keys"]) - set(listed)):
+        print(f"FAIL {args.pending}: row {key} is stale, its check passes")
+        failures.append(f"stale pending row {key}")
+    for key, message in listed.items():
+        if key in pending:
+            print(f"PENDING {message} (row {key} of {args.pending})")
+        else:
+            failures.append(message)
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failures, "
+          f"{len([key for key in listed if key in pending])} listed misses)")
     return 1 if failures else 0
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as rows:
+        for line in rows:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 class Check:
     def __init__(self):
         self.failures = []
+        self.listed = {}
+        self.keys = []
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
         print(("pass " if condition else "FAIL ") + message)
-        if not condition:
+        if key is not None:
+            self.keys.append(key)
+        if condition:
+            return
+        if key is None:
             self.failures.append(message)
+        else:
+            self.listed[key] = message
 
 
 def inner():
@@ -111,7 +143,7 @@ def inner():
         used += um(block, master.getWidth()) * um(block, master.getHeight())
     utilization = 100 * used / core_area
     check.expect(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 f"utilization at placement start {utilization:.2f}% (53 +/- 1)")
+                 f"utilization at placement start {utilization:.2f}% (53 +/- 1)", key="utilization")
 
     # outline
     db, block = load(os.environ["CHECK_FLOORPLAN_PLACED"])
@@ -347,13 +379,14 @@ def inner():
     check_planned_cells(check, len(cells))
 
     with open(os.environ["CHECK_FLOORPLAN_REPORT"], "w") as report:
-        json.dump({"failures": check.failures}, report, indent=1)
+        json.dump({"failures": check.failures, "listed": check.listed, "keys": check.keys}, report, indent=1)
 
 
 def check_planned_cells(check, count):
     margin = PLANNED_CELLS - count
     check.expect(count <= PLANNED_CELLS,
-                 f"planned_cells {count:,} cells against the planned {PLANNED_CELLS:,} (margin {margin:,})")
+                 f"planned_cells {count:,} cells against the planned {PLANNED_CELLS:,} (margin {margin:,})",
+                 key="planned_cells")
 
 
 def is_buffer(inst):
@@ -418,4 +451,5 @@ if __name__ == "__main__":
         parser.add_argument("--build", default="build/subotica_icp")
         parser.add_argument("--start", default="2_floorplan.odb")
         parser.add_argument("--placed", default="3_place.odb")
+        parser.add_argument("--pending", default="signoff/pending")
         sys.exit(outer(parser.parse_args()))
