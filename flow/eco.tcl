@@ -4,7 +4,7 @@
 # flow/eco_route.tcl routes them and writes ECO_OUT.
 foreach name {ECO_IN ECO_PLACED ECO_THREADS CORNERS PLATFORM_DIR DONT_USE_CELLS
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-  ECO_HOLD_MARGIN SETUP_SLACK_MARGIN ECO_PORT_EARLY_PS ECO_PORT_BUFFER} {
+  ECO_HOLD_MARGIN SETUP_SLACK_MARGIN ECO_PORT_EARLY_PS ECO_PORT_BUFFER ECO_PORT_ROUNDS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "eco: $name is not set"
   }
@@ -173,24 +173,31 @@ proc eco_port_deviations {stage regs} {
 }
 
 set port_regs [eco_port_registers]
-set early {}
-dict for {reg deviations} [eco_port_deviations before $port_regs] {
-  foreach deviation $deviations {
-    if {[lindex $deviation 2] < -$::env(ECO_PORT_EARLY_PS)} {
-      dict lappend early [get_full_name [get_nets -of_objects [get_pins $reg]]] [get_pins $reg]
-      break
+set port_buffers 0
+set stage before
+for {set round 1} {$round <= $::env(ECO_PORT_ROUNDS)} {incr round} {
+  set early {}
+  dict for {reg deviations} [eco_port_deviations $stage $port_regs] {
+    foreach deviation $deviations {
+      if {[lindex $deviation 2] < -$::env(ECO_PORT_EARLY_PS)} {
+        dict lappend early [get_full_name [get_nets -of_objects [get_pins $reg]]] [get_pins $reg]
+        break
+      }
     }
   }
-}
-set port_buffers 0
-dict for {net pins} $early {
-  puts "eco: delaying [llength $pins] port registers on $net"
-  incr port_buffers
-  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $pins \
-    -buffer_name eco_port_clk_$port_buffers -net_name eco_port_clk_net_$port_buffers
+  if {![dict size $early]} break
+
+  # a register still early after a buffer gets another one in front of it
+  dict for {net pins} $early {
+    puts "eco: delaying [llength $pins] port registers on $net (round $round)"
+    incr port_buffers
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $pins \
+      -buffer_name eco_port_clk_$port_buffers -net_name eco_port_clk_net_$port_buffers
+  }
+  set stage "after round $round"
 }
 puts "eco: $port_buffers port-register clock buffers"
-if {$port_buffers > 0} {
+if {$port_buffers > 0 && $round > $::env(ECO_PORT_ROUNDS)} {
   eco_port_deviations after $port_regs
 }
 repair_design -verbose
