@@ -594,8 +594,10 @@ and it kept the 2,134 buffers of the first repair that still had loads.
 Floorplan
 ---------
 
-The outline is a rectangle of width to height 1.5 to 1, at 53% utilization
-(standard cells, taps and macros over the core) when placement starts. The
+The outline is a rectangle of width to height 1.5 to 1, set at the RTL freeze
+to 53% utilization (standard cells, taps and macros over the core) when
+placement starts, and kept since then. The repaired RTL of release 1.0.1
+synthesizes smaller and starts at 51.79% in the same outline. The
 nine macros stand in one row along the north edge of the core, flush with
 it: the line buffer at the west end above the window unit, then the four band
 pairs, each point macro mirrored (MY) against its normal macro (R0) so that
@@ -661,3 +663,11 @@ standard cells and the nine macros after synthesis) gives a die of 257.58 x
 171.72 um, 44,232 um2, with the core 1.08 um inside it. A later change to
 the RTL needs a reason from a report, a review finding or a failing test,
 named in its commit.
+
+Commit 09899c9 is the one such change so far. It repairs the live sum read
+and the abandoned frame (design review, rows D1 and D2), each with a bench
+run that fails before it. Its netlist has 127,781 standard cells on
+16,033 um2 by synthesis's own report, against 134,460 cells on 16,520 um2 for
+the frozen netlist. The 756 new flip-flops add 220 um2, while the mapping of
+the logic shrinks, by 4 to 7% of the cells with either repair alone. The
+outline stays as frozen. Run R11 placed and routed it at 145,549 cells.

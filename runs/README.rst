@@ -286,3 +286,14 @@ the last column give the diagnosis and the change that followed.
      - 150,737
      - 20,310.0 (cells, sign-off)
      - ``route.rst``, ``R10_signoff.txt``
+   * - R11
+     - 09899c9 (sign-off at 58f54ea)
+     - one ``make signoff SIGNOFF_ARGS=--record`` of the repaired RTL from a new checkout, every stage, in about 6 h 10 min; SIGNOFF FAIL on ``clocks`` alone (port skew 54.4 ps at SS, clock slew 210 ps at TT), 27 checks passed; starting utilization 51.79% listed
+     - +1.9 (sign-off, SS; TT +132.4, FF +178.8)
+     - 0.0
+     - +8.1 (sign-off, FF; SS +25.2)
+     - 0 (sign-off ``electrical``)
+     - router: 29,279, 3,688, 2,096, 75, 14, 13, 13, 0 (1 h 58 min, 46.6 GB peak); ECO route 4,039, 814, 12, 2, 2, 0 (69 min); sign-off ``routing`` and ``drc`` pass
+     - 145,549
+     - 20,039.7 (cells, sign-off)
+     - ``route.rst``, ``R11_signoff.txt``

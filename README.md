@@ -19,13 +19,25 @@ the flip-flops of each unit in their own colour.
 The specification is `doc/specification.rst`, the ports, registers and
 protocols are in `doc/interface.rst`, the notes for the top level's
 integration are in `doc/integration.rst`, and the review findings, their tests and
-results are in `doc/design_review.rst`. The RTL is frozen at commit d81b42c
+results are in `doc/design_review.rst`. The RTL was frozen at commit d81b42c
 (see the specification's section on RTL freeze): a later change to `rtl/`
-needs a reason from a report, a review finding or a failing test.
+needs a reason from a report, a review finding or a failing test. Commit
+09899c9 is such a change: it repairs a torn live `SUM*` read and the frames
+after an abandoned frame (design review, rows D1 and D2), each with a bench
+run that fails on release 1.0's RTL.
 
 ## Targets and results
 
-The block is signed off. Run R10 is one `make signoff SIGNOFF_ARGS=--record`
+Release 1.0 is signed off, and the table below is its run R10. Release 1.0.1,
+the repaired RTL of 09899c9, is not signed off yet. Its one layout so far,
+run R11, gave SIGNOFF FAIL on `clocks` alone: seven stream registers 54.4 ps
+early at SS against 44.4 ps, and 160 clock pins of `u_neq` at 210 ps of slew
+against 60 ps. Every other sign-off check passed, and the project's starting
+utilization is 51.79% against 53 +/- 1. Both misses stand in
+`signoff/pending` with their cause, and the section "Release 1.0.1" below
+gives R11's figures.
+
+Release 1.0: run R10 is one `make signoff SIGNOFF_ARGS=--record`
 at commit ea2034b, from a new checkout with an empty build folder, through
 every stage from synthesis to the project's checks, in 4 h 26 min: it gave
 SIGNOFF PASS (28 checks passed, the rest not applicable with their reasons),
@@ -59,6 +71,30 @@ the port registers' clock spread (`runs/R8_signoff.txt`).
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; `signoff run --release` on the same build: SIGNOFF PASS, 29 passed (R8: SIGNOFF FAIL on `clocks`) | R10 |
 | clean `make signoff` | 5 hours at most on the 15-core machine | met: 4 h 26 min from a new checkout (3 h 36 min to the views, 42 min of `signoff run`, 8 min of project checks); the same make took about 8 h 45 min on the slower machine of R8 and R9 | R10 |
 
+### Release 1.0.1 candidate: run R11
+
+Run R11 is one `make signoff SIGNOFF_ARGS=--record` from a new checkout with
+an empty build folder, started at 09899c9 and ended with the checkout at
+58f54ea, whose commits change no stage input (`runs/route.rst`, "Run R11";
+`runs/R11_signoff.txt`; figures in `runs/signoff.csv`, renewed by that run;
+layout picture `runs/R11_routing.png`). It took 6 h 10 min on the machine of
+R10, which took 4 h 26 min for release 1.0.
+
+| target | required | R11 | R10 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `clocks` alone, 27 checks passed | SIGNOFF PASS |
+| clk_core setup | met at SS, TT, FF | +1.9, +132.4, +178.8 ps | +4.4, +116.3, +168.7 ps |
+| hold | met at SS, TT, FF | +25.2, +16.5, +8.1 ps | +25.1, +18.2, +9.4 ps |
+| port registers | within 44.4 ps of the mean | missed: 54.4 ps at SS, 45.2 ps at TT (7 and 4 of 465 registers) | 36.6 ps |
+| clock slew | 60 ps at TT | missed: 210.4 ps, 160 clock pins behind `u_neq`'s high-half gates | 42.3 ps |
+| static IR drop | 3% per rail | 1.98% on the worse rail | 1.92% and 1.79% |
+| power | at the workload | 85.8 mW | 86.3 mW |
+| throughput | 4.0 and 160 cycles | 4.000 and 157.4 cycles | the same |
+| routing, DRC, LVS, equivalence, crossings, gate-level runs, bench, coverage, mutants | pass | pass | pass |
+| starting utilization | 53 +/- 1% | missed: 51.79% (listed in `signoff/pending`) | 52.79% |
+| size | 152,660 cells placed and routed | 127,781 synthesized, 145,549 placed and routed | 134,460 and 150,737 |
+| clean `make signoff` | 5 hours | missed: 6 h 10 min | 4 h 26 min |
+
 ## Building and testing
 
 The tools are those of the machine image: Yosys with read_slang, OpenROAD and
@@ -86,7 +122,8 @@ the project's sign-off and is not part of this repository.
 ## Status
 
 The RTL, model, bench, constraints and flow are complete at full size, with
-three engines and all nine macros, and the RTL is frozen at d81b42c. Run R10
+three engines and all nine macros. The RTL was frozen at d81b42c and repaired
+at 09899c9; the bench, model and documents describe the repaired RTL. Run R10
 took the block from a new checkout through GDS, the hand-off views, the whole
 sign-off and the project's checks in one `make signoff`. Setup and hold are
 met at every corner in both modes after sign-off's extraction, as are the
@@ -97,13 +134,45 @@ final database: loop slack of every engine, floorplan, pins, reserved M7
 tracks, SLVT share, cell count, the four-state reset simulation, the scan
 shift through all 16 chains, the views' read-back and the clock report.
 
-Open: `signoff/pending` is empty, and no target is missed.
+Open: release 1.0.1 (repaired RTL, run R11) misses three targets, each with a
+row in `signoff/pending`:
+
+- port skew: seven stream registers of `u_band` and `u_pt_in` on ungated
+  leaves are 54.4 ps early at SS and 45.2 ps at TT (44.4 allowed). The ECO
+  stage's single buffer per leaf was not enough for registers 81 ps early.
+  Commit cd01784 repeats the step up to three rounds, which gives -37.6 ps on
+  R11's route-base database when run alone; it has not run through a layout.
+- clock slew: 160 clock pins behind the high-half clock gates of `u_neq`,
+  which now drive the low-half copies too, reach 210 ps at TT (60 allowed).
+  No fix has been tried.
+- starting utilization: the frozen outline starts at 51.79% with the
+  repaired RTL's smaller netlist (53 +/- 1); `scripts/check_floorplan.py`
+  reports it as a listed miss.
+
+R11's pin placement also moved 337 of the 445 signal pins along their edges,
+so release 1.0.1's LEF would differ from release 1.0's. Placing the pins at
+release 1.0's positions is the next change to the flow, with the two fixes
+above, before the next run.
 
 - The 5-hour bar for a clean `make signoff` is met on the machine of R10
   (4 h 26 min) and was missed on the slower machine of R8 and R9 (about
   8 h 45 min) with the same flow; the margin depends on the machine.
 
 Known weaknesses, listed and not fixed:
+
+- The `abandon` bench test stops frame A at one point only (151 of 384 beats
+  in both of its runs, since the stall is deterministic); the seeds vary the
+  stop delay and the pause. NORMAL_ENABLE cleared after a frame's `tlast`
+  beat but before its last output is not tested.
+- `live_sums` reads sums only during passes whose points all add the same
+  terms, so that the bench can tell the values a sum held.
+- On R11's final database the project's flat timing script
+  (`scripts/report_timing.tcl` with sign-off's SS extraction) reads -17.7 ps
+  on 42 endpoints of `u_collect`, where sign-off's `slack` passes at +1.9 ps;
+  on R10 the two agreed. The difference was not traced.
+- `signoff run --release` has not run on R11, and R11's sign-off ran with the
+  checkout moved from 09899c9 to 58f54ea during the flow (no stage input
+  differs between them).
 
 - The four-state reset simulation runs the RTL as Yosys elaborates it
   (proc only), since Icarus cannot read several of its constructs.
@@ -153,3 +222,10 @@ The project's checks of the same make all passed. The commits after ea2034b
 change records, documents and `scripts/ir_compare.tcl`, which `make signoff`
 does not run; none changes the RTL, the constraints, the flow or the
 sign-off configuration.
+
+Release 1.0.1 is meant to be the repaired RTL of 09899c9 laid out again from
+a new checkout. Run R11 is its first layout (`runs/route.rst`, "Run R11";
+`runs/R11_signoff.txt`). It is not released, because sign-off's `clocks`
+check fails (see Status). Release 1.0's flow has no functional ECO script or
+patch that the new layout leaves unused: its ECO stage (`flow/eco.tcl`) is a
+stage of the flow that built R11 as well.
