@@ -128,3 +128,16 @@ export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 # buffer left them at -54.7 ps, so the step measures again after each round of
 # buffers and adds another in front of those still early, up to three.
 export ECO_PORT_ROUNDS = 3
+# In run R11, 160 flip-flop clock pins were above the 60 ps slew allowed at TT
+# (210 ps at worst), all behind the high-half clock gates of u_neq, whose
+# leaf nets reach registers on both sides of a macro. The ECO stage puts a
+# buffer at the centre of each group of clock pins within 10 um of a pin above
+# 40 ps at the slow corner (flow/eco.tcl; the slow corner read 212.5 ps where
+# TT read 210.4 on the same pin in R11's sign-off). On R11's routed database,
+# with placement estimates for the changed nets, one round put 104 buffers on
+# 356 pins and left three above 40 ps (47.4 ps at worst), so a second round
+# measures again.
+export ECO_CLOCK_SLEW_PS = 40
+export ECO_CLOCK_SLEW_RADIUS = 10
+export ECO_CLOCK_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_CLOCK_SLEW_ROUNDS = 2

@@ -4,7 +4,8 @@
 # flow/eco_route.tcl routes them and writes ECO_OUT.
 foreach name {ECO_IN ECO_PLACED ECO_THREADS CORNERS PLATFORM_DIR DONT_USE_CELLS
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-  ECO_HOLD_MARGIN SETUP_SLACK_MARGIN ECO_PORT_EARLY_PS ECO_PORT_BUFFER ECO_PORT_ROUNDS} {
+  ECO_HOLD_MARGIN SETUP_SLACK_MARGIN ECO_PORT_EARLY_PS ECO_PORT_BUFFER ECO_PORT_ROUNDS
+  ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_RADIUS ECO_CLOCK_SLEW_BUFFER ECO_CLOCK_SLEW_ROUNDS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "eco: $name is not set"
   }
@@ -172,6 +173,98 @@ proc eco_port_deviations {stage regs} {
   return $found
 }
 
+# Clock-pin slew at the flip-flops. A leaf net of the tree whose registers
+# lie on both sides of a macro reaches its far registers through long wires,
+# and their clock pins see the wire's slew (run R11: 210 ps at TT behind
+# u_neq's high-half gates, where 60 ps is allowed). Each flip-flop clock pin
+# whose slew at the slow corner exceeds ECO_CLOCK_SLEW_PS seeds a group: the
+# pins of its net within ECO_CLOCK_SLEW_RADIUS um of it (Manhattan) that no
+# group holds yet. Each group gets one ECO_CLOCK_SLEW_BUFFER at its centre, so
+# the long wire drives one buffer input in place of the registers. The pins
+# are measured again after each round, up to ECO_CLOCK_SLEW_ROUNDS.
+proc eco_pin_centre {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_clock_slew_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    # macros keep the tree of flow/clock_macros.tcl
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend pins [list [get_full_name $pin] $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $pins]
+}
+
+proc eco_clock_slew_step {} {
+  set limit $::env(ECO_CLOCK_SLEW_PS)
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set radius [expr {round($::env(ECO_CLOCK_SLEW_RADIUS) * $dbu)}]
+  set count 0
+  for {set round 1} {$round <= $::env(ECO_CLOCK_SLEW_ROUNDS)} {incr round} {
+    set seeds [eco_clock_slew_pins $limit]
+    if {![llength $seeds]} break
+    puts [format "eco: clock slew round %d: %d flip-flop clock pins above %s ps at the slow corner, worst %.1f ps at %s" \
+      $round [llength $seeds] $limit [lindex $seeds 0 1] [lindex $seeds 0 0]]
+    set taken {}
+    set groups {}
+    foreach seed $seeds {
+      set name [lindex $seed 0]
+      if {[dict exists $taken $name]} continue
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      lassign [eco_pin_centre $pin] sx sy
+      set members {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set load_name [get_full_name $load]
+        if {[dict exists $taken $load_name]} continue
+        lassign [eco_pin_centre $load] x y
+        if {abs($x - $sx) + abs($y - $sy) <= $radius} {
+          lappend members $load
+          dict set taken $load_name 1
+        }
+      }
+      lappend groups [list [get_full_name $net] $members]
+    }
+    foreach group $groups {
+      lassign $group net_name members
+      set xs 0
+      set ys 0
+      foreach load $members {
+        lassign [eco_pin_centre $load] x y
+        incr xs $x
+        incr ys $y
+      }
+      set x [expr {double($xs) / [llength $members] / $dbu}]
+      set y [expr {double($ys) / [llength $members] / $dbu}]
+      incr count
+      puts [format "eco: clock slew buffer %d on %s for %d loads at (%.1f, %.1f)" $count $net_name [llength $members] $x $y]
+      # insert_buffer appends a number to the names that it is given
+      set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_SLEW_BUFFER) -load_pins $members -location [list $x $y] \
+        -buffer_name eco_clk_slew_$count -net_name eco_clk_slew_net_$count]
+      set placed [[[ord::get_db_block] findInst [get_full_name $buffer]] getLocation]
+      if {abs([lindex $placed 0] / double($dbu) - $x) > 5 || abs([lindex $placed 1] / double($dbu) - $y) > 5} {
+        error "eco: clock slew buffer $count placed at $placed, not near ($x, $y)"
+      }
+    }
+  }
+  set left [eco_clock_slew_pins $limit]
+  if {[llength $left]} {
+    puts [format "eco: after %d clock slew buffers, %d flip-flop clock pins above %s ps, worst %.1f ps at %s (placement estimates for the changed nets)" \
+      $count [llength $left] $limit [lindex $left 0 1] [lindex $left 0 0]]
+  } else {
+    puts "eco: after $count clock slew buffers, no flip-flop clock pin above $limit ps (placement estimates for the changed nets)"
+  }
+  return $count
+}
+
+set clock_slew_buffers [eco_clock_slew_step]
+
 set port_regs [eco_port_registers]
 set port_buffers 0
 set stage before
@@ -196,7 +289,7 @@ for {set round 1} {$round <= $::env(ECO_PORT_ROUNDS)} {incr round} {
   }
   set stage "after round $round"
 }
-puts "eco: $port_buffers port-register clock buffers"
+puts "eco: $port_buffers port-register clock buffers, $clock_slew_buffers clock slew buffers"
 if {$port_buffers > 0 && $round > $::env(ECO_PORT_ROUNDS)} {
   eco_port_deviations after $port_regs
 }
