@@ -15,13 +15,15 @@ foreach flavor {LVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 read_db $::env(DB)
-set ::clock_tree_built 1
-source constraints/func.sdc
-set_propagated_clock [all_clocks]
+# parasitics before the constraints, as in sign-off and scripts/report_timing.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
-} else {
+}
+set ::clock_tree_built 1
+source constraints/func.sdc
+set_propagated_clock [all_clocks]
+if {![info exists ::env(SPEF)]} {
   # as the flow estimates the tree's wires before routing
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

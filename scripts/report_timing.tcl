@@ -19,6 +19,16 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 
 read_db $::env(DB)
+# Parasitics come before the constraints, as in sign-off: the port budgets
+# count from the mean clock arrival that the constraints measure when they are
+# read (::clock_arrival, constraints/common.sdc). Read before the parasitics,
+# they measured 530.1 ps at SS on run R11's routed block, where sign-off
+# measured 438.6 ps, and this report read -17.7 ps on 42 input paths of
+# u_collect where sign-off read +1.9 ps.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
 set propagated [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
 if {$propagated} {
   set ::clock_tree_built 1
@@ -27,10 +37,7 @@ source constraints/$mode.sdc
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
+if {![info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
