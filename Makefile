@@ -51,7 +51,7 @@ CONFIG_END_cts := \# routing
 CONFIG_END_grt := \# detailed routing
 CONFIG_END_route := \# ECO
 
-.PHONY: all synth floorplan place place_gp cts grt route eco final views clean check_flow check_floorplan test cases ci timing signoff power_sources reset_sim scan_shift check_views pin_table FORCE
+.PHONY: all synth floorplan place place_gp cts grt route eco eco_hold final views clean check_flow check_floorplan test cases ci timing signoff power_sources reset_sim scan_shift check_views pin_table FORCE
 
 all: views
 
@@ -62,6 +62,7 @@ cts: $(STAMPS)/cts
 grt: $(STAMPS)/grt
 route: $(STAMPS)/route
 eco: $(STAMPS)/eco
+eco_hold: $(STAMPS)/eco_hold
 final: $(STAMPS)/final
 views: $(STAMPS)/views
 
@@ -76,6 +77,7 @@ $(KEYS)/cts.key: FORCE
 $(KEYS)/grt.key: FORCE
 $(KEYS)/route.key: FORCE
 $(KEYS)/eco.key: FORCE
+$(KEYS)/eco_hold.key: FORCE
 $(KEYS)/final.key: FORCE
 $(KEYS)/views.key: FORCE
 
@@ -92,6 +94,7 @@ INPUTS_cts = $(CTS_INPUTS)
 INPUTS_grt = $(GRT_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_eco = $(ECO_INPUTS)
+INPUTS_eco_hold = $(ECO_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
 INPUTS_views = $(VIEWS_INPUTS)
 
@@ -177,7 +180,34 @@ $(STAMPS)/eco: $(KEYS)/eco.key $(STAMPS)/route
 	done
 	touch $@
 
-$(STAMPS)/final: $(KEYS)/final.key $(STAMPS)/eco
+# A second pass of the ECO stage's scripts on its routed result, with the
+# extraction of the routed block: hold repair to the same margin, and a route
+# of the nets that it changes. The clock steps do not run again. In run R12
+# the clock slew buffers' input wires, estimated from placement in the first
+# pass, were slower once routed, and hold at FF fell from +5.3 to -5.9 ps
+# (four endpoints behind those buffers). The eco stage's own result is kept
+# as 5_4_eco_route.odb, so that this pass can run again from it.
+ECO_HOLD_ARGS = NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+	  ECO_IN=$(abspath $(RESULTS))/5_4_eco_route.odb ECO_PLACED=$(abspath $(RESULTS))/5_5_eco_hold_placed.odb \
+	  ECO_OUT=$(abspath $(RESULTS))/5_route.odb ECO_RETRY=$(abspath $(RESULTS))/5_5_eco_hold_retry.txt \
+	  ECO_REPORTS=$(abspath $(BUILD))/reports/asap7/subotica_icp/base/eco_hold ECO_THREADS=$(ROUTE_THREADS) \
+	  ECO_PORT_ROUNDS=0 ECO_CLOCK_SLEW_ROUNDS=0
+$(RESULTS)/5_4_eco_route.odb: $(STAMPS)/eco
+	cp $(RESULTS)/5_route.odb $@
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco_route.sdc
+
+$(STAMPS)/eco_hold: $(KEYS)/eco_hold.key $(STAMPS)/eco $(RESULTS)/5_4_eco_route.odb
+	$(ORFS) $(ECO_HOLD_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold run
+	for attempt in 1 2 3 4; do \
+	  if $(ORFS) $(ECO_HOLD_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_route_$$attempt run; then \
+	    break; \
+	  fi; \
+	  if [ $$attempt = 4 ] || [ ! -s $(RESULTS)/5_5_eco_hold_retry.txt ]; then exit 1; fi; \
+	  echo "eco_hold: route attempt $$attempt stopped at DRT-1231, again"; \
+	done
+	touch $@
+
+$(STAMPS)/final: $(KEYS)/final.key $(STAMPS)/eco_hold
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-klayout_tech do-klayout do-gds-merged
 	cp $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
