@@ -39,6 +39,7 @@ GRT_INPUTS := flow/pre_global_route.tcl flow/test_control.tcl
 ROUTE_INPUTS := flow/pre_detail_route.tcl flow/route_resume.tcl flow/drt_steps.tcl
 FINAL_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/drt_steps.tcl constraints/func.sdc constraints/common.sdc
+ECO_HOLD_INPUTS := flow/eco_hold.tcl flow/eco_route.tcl flow/drt_steps.tcl constraints/func.sdc constraints/common.sdc
 VIEWS_INPUTS := flow/views.tcl scripts/lef_reserved_tracks.py constraints/func.sdc constraints/shift.sdc \
 	constraints/common.sdc
 
@@ -50,6 +51,7 @@ CONFIG_END_place := \# clock tree
 CONFIG_END_cts := \# routing
 CONFIG_END_grt := \# detailed routing
 CONFIG_END_route := \# ECO
+CONFIG_END_eco := \# ECO second pass
 
 .PHONY: all synth floorplan place place_gp cts grt route eco eco_hold final views clean check_flow check_floorplan test cases ci timing signoff power_sources reset_sim scan_shift check_views pin_table FORCE
 
@@ -94,7 +96,7 @@ INPUTS_cts = $(CTS_INPUTS)
 INPUTS_grt = $(GRT_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_eco = $(ECO_INPUTS)
-INPUTS_eco_hold = $(ECO_INPUTS)
+INPUTS_eco_hold = $(ECO_HOLD_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
 INPUTS_views = $(VIEWS_INPUTS)
 
@@ -180,24 +182,24 @@ $(STAMPS)/eco: $(KEYS)/eco.key $(STAMPS)/route
 	done
 	touch $@
 
-# A second pass of the ECO stage's scripts on its routed result, with the
-# extraction of the routed block: hold repair to the same margin, and a route
-# of the nets that it changes. The clock steps do not run again. In run R12
-# the clock slew buffers' input wires, estimated from placement in the first
-# pass, were slower once routed, and hold at FF fell from +5.3 to -5.9 ps
-# (four endpoints behind those buffers). The eco stage's own result is kept
-# as 5_4_eco_route.odb, so that this pass can run again from it.
+# A second pass of the ECO stage's repair on its routed result, with the
+# extraction of the routed block (flow/eco_hold.tcl): port registers late on
+# their clock, setup and hold, and a route of the nets that it changes. In run
+# R12 the clock slew buffers' input wires, estimated from placement in the
+# first pass, were slower once routed, and hold at FF fell from +5.3 to
+# -5.9 ps (four endpoints behind those buffers); and the first register of a
+# scan chain was 50.6 ps late at SS. The eco stage's own result is kept as
+# 5_4_eco_route.odb, so that this pass can run again from it.
 ECO_HOLD_ARGS = NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	  ECO_IN=$(abspath $(RESULTS))/5_4_eco_route.odb ECO_PLACED=$(abspath $(RESULTS))/5_5_eco_hold_placed.odb \
 	  ECO_OUT=$(abspath $(RESULTS))/5_route.odb ECO_RETRY=$(abspath $(RESULTS))/5_5_eco_hold_retry.txt \
-	  ECO_REPORTS=$(abspath $(BUILD))/reports/asap7/subotica_icp/base/eco_hold ECO_THREADS=$(ROUTE_THREADS) \
-	  ECO_PORT_ROUNDS=0 ECO_CLOCK_SLEW_ROUNDS=0
+	  ECO_REPORTS=$(abspath $(BUILD))/reports/asap7/subotica_icp/base/eco_hold ECO_THREADS=$(ROUTE_THREADS)
 $(RESULTS)/5_4_eco_route.odb: $(STAMPS)/eco
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco_route.sdc
 
 $(STAMPS)/eco_hold: $(KEYS)/eco_hold.key $(STAMPS)/eco $(RESULTS)/5_4_eco_route.odb
-	$(ORFS) $(ECO_HOLD_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold run
+	$(ORFS) $(ECO_HOLD_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold run
 	for attempt in 1 2 3 4; do \
 	  if $(ORFS) $(ECO_HOLD_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_route_$$attempt run; then \
 	    break; \

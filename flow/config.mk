@@ -141,3 +141,11 @@ export ECO_CLOCK_SLEW_PS = 40
 export ECO_CLOCK_SLEW_RADIUS = 10
 export ECO_CLOCK_SLEW_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_SLEW_ROUNDS = 2
+# ECO second pass
+# The eco_hold stage (flow/eco_hold.tcl) repeats the ECO stage's repair on its
+# routed block. Port registers more than ECO_PORT_LATE_PS after the mean clock
+# arrival at some corner move their clock pin one buffer up the tree, up to
+# ECO_PORT_LATE_ROUNDS times (run R12: u_neq.g_group[1].g_slot[1].low_read[1]
+# 50.6 ps late at SS, 44.4 allowed; a BUFx24 level of the tree is about 20 ps).
+export ECO_PORT_LATE_PS = 36
+export ECO_PORT_LATE_ROUNDS = 2
