@@ -297,3 +297,25 @@ the last column give the diagnosis and the change that followed.
      - 145,549
      - 20,039.7 (cells, sign-off)
      - ``route.rst``, ``R11_signoff.txt``
+   * - R12
+     - 297615b
+     - the eco stage again on R11's routed database, with the clock slew step and the port-register rounds, then sign-off; SIGNOFF FAIL on ``slack`` (hold at FF -5.9 ps, four endpoints behind new clock buffers) and ``clocks`` (a scan-chain head 50.6 ps late at SS; three pending rows stale); clock slew 51.8 ps at TT; 26 checks passed
+     - +3.5 (sign-off, SS)
+     - 0.0
+     - -5.9 (sign-off, FF)
+     - 0 (sign-off ``electrical``)
+     - ECO route 6,832, 2,386, 58, 9, 6, 6, 0 (79 min); sign-off ``routing`` and ``drc`` pass
+     - 145,787
+     - 20,061.2 (cells, sign-off)
+     - ``route.rst``, ``R12_signoff.txt``
+   * - R13
+     - 685f04e (eco_hold), 7767296 (sign-off)
+     - the eco_hold stage on R12's routed result (two late port registers moved, 60 hold buffers), then ``make signoff SIGNOFF_ARGS=--record``; SIGNOFF PASS, 28 checks passed; the project's checks pass, utilization listed; release 1.0.1
+     - +5.5 (sign-off, SS; TT +140.6, FF +187.5)
+     - 0.0
+     - +10.0 (sign-off, FF; SS +22.9, TT +15.6)
+     - 0 (sign-off ``electrical``)
+     - ECO route 1,702, 176, 7, 0 (60 min); sign-off ``routing`` and ``drc`` pass
+     - 145,847
+     - 20,065.6 (cells, sign-off)
+     - ``route.rst``, ``R13_signoff.txt``

@@ -7,9 +7,9 @@ Gauss-Newton iteration against the previous frame. It is hardened as one flat
 ASAP7 block, `subotica_icp`, with a 1.125 GHz core clock, three normal engines
 and nine SRAM macros.
 
-![Run R10, routed: the flow's final routing image](runs/R10_routing.png)
+![Run R13, routed: the flow's final routing image](runs/R13_routing.png)
 
-The picture is the routed block of run R10 (257.6 x 171.7 um), the flow's own
+The picture is the routed block of run R13, release 1.0.1 (257.6 x 171.7 um), the flow's own
 final routing image reduced in size (`convert final_routing.webp.png -resize
 760x -colors 64`): the nine macros stand in one row along the north edge,
 the stream ports are on the south edge and the clock, reset, register and
@@ -24,18 +24,16 @@ results are in `doc/design_review.rst`. The RTL was frozen at commit d81b42c
 needs a reason from a report, a review finding or a failing test. Commit
 09899c9 is such a change: it repairs a torn live `SUM*` read and the frames
 after an abandoned frame (design review, rows D1 and D2), each with a bench
-run that fails on release 1.0's RTL.
+run that fails on release 1.0's RTL. It is release 1.0.1.
 
 ## Targets and results
 
-Release 1.0 is signed off, and the table below is its run R10. Release 1.0.1,
-the repaired RTL of 09899c9, is not signed off yet. Its one layout so far,
-run R11, gave SIGNOFF FAIL on `clocks` alone: seven stream registers 54.4 ps
-early at SS against 44.4 ps, and 160 clock pins of `u_neq` at 210 ps of slew
-against 60 ps. Every other sign-off check passed, and the project's starting
-utilization is 51.79% against 53 +/- 1. Both misses stand in
-`signoff/pending` with their cause, and the section "Release 1.0.1" below
-gives R11's figures.
+Release 1.0 is signed off, and the table below is its run R10. Release
+1.0.1, the repaired RTL of 09899c9, is signed off by run R13: SIGNOFF PASS
+(28 checks passed), with the starting utilization (51.79% against
+53 +/- 1) listed in `signoff/pending` with its cause, and its pins moved
+from release 1.0's. The section "Release 1.0.1" below gives its figures
+against R10's.
 
 Release 1.0: run R10 is one `make signoff SIGNOFF_ARGS=--record`
 at commit ea2034b, from a new checkout with an empty build folder, through
@@ -71,29 +69,50 @@ the port registers' clock spread (`runs/R8_signoff.txt`).
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; `signoff run --release` on the same build: SIGNOFF PASS, 29 passed (R8: SIGNOFF FAIL on `clocks`) | R10 |
 | clean `make signoff` | 5 hours at most on the 15-core machine | met: 4 h 26 min from a new checkout (3 h 36 min to the views, 42 min of `signoff run`, 8 min of project checks); the same make took about 8 h 45 min on the slower machine of R8 and R9 | R10 |
 
-### Release 1.0.1 candidate: run R11
+### Release 1.0.1: runs R11 to R13
 
-Run R11 is one `make signoff SIGNOFF_ARGS=--record` from a new checkout with
-an empty build folder, started at 09899c9 and ended with the checkout at
-58f54ea, whose commits change no stage input (`runs/route.rst`, "Run R11";
-`runs/R11_signoff.txt`; figures in `runs/signoff.csv`, renewed by that run;
-layout picture `runs/R11_routing.png`). It took 6 h 10 min on the machine of
-R10, which took 4 h 26 min for release 1.0.
+Release 1.0.1 is the repaired RTL of 09899c9 on release 1.0's outline and
+flow, laid out in three runs that share one build:
 
-| target | required | R11 | R10 |
+- R11, one `make signoff SIGNOFF_ARGS=--record` from a new checkout with an
+  empty build folder, every stage from synthesis (`runs/route.rst`, "Run
+  R11"; `runs/R11_signoff.txt`). SIGNOFF FAIL on `clocks` alone: port
+  registers 54.4 ps early at SS, and 160 clock pins of `u_neq` at 210 ps of
+  slew at TT.
+- R12, the eco stage again on R11's routed database, with the port-register
+  step in rounds (cd01784) and a clock slew step (297615b) (`runs/route.rst`,
+  "Run R12"; `runs/R12_signoff.txt`). The clock slew came to 51.8 ps and the
+  early port registers to -34.9 ps, but hold at FF missed by 5.9 ps behind
+  the new clock buffers and one scan-chain head was 50.6 ps late at SS.
+- R13, the new eco_hold stage (685f04e) on R12's routed result, then
+  `make signoff SIGNOFF_ARGS=--record` at 7767296 (`runs/route.rst`, "Run
+  R13"; `runs/R13_signoff.txt`; figures in `runs/signoff.csv`, renewed by
+  that run; layout picture `runs/R13_routing.png`).
+
+R13's sign-off gave SIGNOFF PASS: 28 checks passed, and frozen, antenna,
+rebuilt, levels, faults and record were not applicable, with their reasons.
+The project's checks of the same make all passed: loop slack, floorplan
+(with the utilization as a listed miss), reset simulation, scan shift through
+all 16 chains, the views' read-back and the clock report. The make's
+eco_hold, final and sign-off steps took about 2 h 20 min after R12.
+
+| target | required | R13 (release 1.0.1) | R10 (release 1.0) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `clocks` alone, 27 checks passed | SIGNOFF PASS |
-| clk_core setup | met at SS, TT, FF | +1.9, +132.4, +178.8 ps | +4.4, +116.3, +168.7 ps |
-| hold | met at SS, TT, FF | +25.2, +16.5, +8.1 ps | +25.1, +18.2, +9.4 ps |
-| port registers | within 44.4 ps of the mean | missed: 54.4 ps at SS, 45.2 ps at TT (7 and 4 of 465 registers) | 36.6 ps |
-| clock slew | 60 ps at TT | missed: 210.4 ps, 160 clock pins behind `u_neq`'s high-half gates | 42.3 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS |
+| clk_core setup | met at SS, TT, FF | +5.5, +140.6, +187.5 ps | +4.4, +116.3, +168.7 ps |
+| hold | met at SS, TT, FF | +22.9, +15.6, +10.0 ps | +25.1, +18.2, +9.4 ps |
+| port registers | within 44.4 ps of the mean | 35.0 ps at SS, 29.3 at TT, 26.2 at FF (465 registers, none over) | 36.6 ps |
+| clock slew | 60 ps at TT | 52.2 ps | 42.3 ps |
 | static IR drop | 3% per rail | 1.98% on the worse rail | 1.92% and 1.79% |
 | power | at the workload | 85.8 mW | 86.3 mW |
 | throughput | 4.0 and 160 cycles | 4.000 and 157.4 cycles | the same |
 | routing, DRC, LVS, equivalence, crossings, gate-level runs, bench, coverage, mutants | pass | pass | pass |
+| micro-rotation loop | single-cycle | +31.0, +31.4, +38.1 ps at SS (`scripts/report_timing.tcl` with sign-off's extraction) | +27.7, +38.2, +42.2 ps |
 | starting utilization | 53 +/- 1% | missed: 51.79% (listed in `signoff/pending`) | 52.79% |
-| size | 152,660 cells placed and routed | 127,781 synthesized, 145,549 placed and routed | 134,460 and 150,737 |
-| clean `make signoff` | 5 hours | missed: 6 h 10 min | 4 h 26 min |
+| size | 152,660 cells placed and routed | 127,781 synthesized, 145,847 placed and routed | 134,460 and 150,737 |
+| routing | no violation | 866,862 um of wire, 1,373,108 vias, 0 router violations | 831,587 um |
+| pins | as the specification's floorplan | on their edges and thirds (`scripts/check_floorplan.py`); 337 of 445 signal pins at other positions than release 1.0's, on the same edges (median 3.6 um, at most 76.6 um; `doc/integration.rst`, "Release 1.0.1") | release 1.0's pin table |
+| clean `make signoff` | 5 hours | missed: R11 took 6 h 10 min to its sign-off; R12 and R13 went on in its build | 4 h 26 min |
 
 ## Building and testing
 
@@ -107,7 +126,7 @@ the project's sign-off and is not part of this repository.
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, and beside it the flow through placement with `scripts/check_flow.py`, `scripts/check_floorplan.py` and `signoff run --early` on the placed database |
 | `make test` | model tests and the bench |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
-| `make place`, `cts`, `route`, `eco`, `final` | the flow to each stage; a stage reruns when the content of its inputs changes; `eco` repairs the routed block with extracted parasitics at SS and FF and routes the changes |
+| `make place`, `cts`, `route`, `eco`, `eco_hold`, `final` | the flow to each stage; a stage reruns when the content of its inputs changes; `eco` repairs the routed block with extracted parasitics at SS and FF (clock slew, port-register clock arrival, setup, hold) and routes the changes; `eco_hold` repeats the repair on that routed result (late port registers, setup, hold) |
 | `make timing` | slack by unit, the micro-rotation loop slack of each engine, and with `PROPAGATED=1` the insertion delay and its spread |
 | `make reset_sim` | the four-state reset simulation (Icarus, about 20 s) |
 | `make scan_shift` | a shift through all 16 scan chains, simulated on the netlist of `SCAN_DB` (Icarus, about 8 minutes) |
@@ -134,25 +153,22 @@ final database: loop slack of every engine, floorplan, pins, reserved M7
 tracks, SLVT share, cell count, the four-state reset simulation, the scan
 shift through all 16 chains, the views' read-back and the clock report.
 
-Open: release 1.0.1 (repaired RTL, run R11) misses three targets, each with a
-row in `signoff/pending`:
+Release 1.0.1 (repaired RTL, runs R11 to R13) is signed off. Open, each
+written down:
 
-- port skew: seven stream registers of `u_band` and `u_pt_in` on ungated
-  leaves are 54.4 ps early at SS and 45.2 ps at TT (44.4 allowed). The ECO
-  stage's single buffer per leaf was not enough for registers 81 ps early.
-  Commit cd01784 repeats the step up to three rounds, which gives -37.6 ps on
-  R11's route-base database when run alone; it has not run through a layout.
-- clock slew: 160 clock pins behind the high-half clock gates of `u_neq`,
-  which now drive the low-half copies too, reach 210 ps at TT (60 allowed).
-  No fix has been tried.
 - starting utilization: the frozen outline starts at 51.79% with the
-  repaired RTL's smaller netlist (53 +/- 1); `scripts/check_floorplan.py`
-  reports it as a listed miss.
-
-R11's pin placement also moved 337 of the 445 signal pins along their edges,
-so release 1.0.1's LEF would differ from release 1.0's. Placing the pins at
-release 1.0's positions is the next change to the flow, with the two fixes
-above, before the next run.
+  repaired RTL's smaller netlist (53 +/- 1); `signoff/pending` lists it and
+  `scripts/check_floorplan.py` reports it as a listed miss.
+- pins: R11's pin placement moved 337 of the 445 signal pins along their
+  edges, so release 1.0.1's LEF differs from release 1.0's and the top
+  level's wires to the block must be routed again (`doc/integration.rst`,
+  "Release 1.0.1"). The flow places pins after global placement within
+  regions; fixing them to a table is not done.
+- clean run: release 1.0.1 is three runs in one build folder, not one clean
+  `make signoff`. R11 ran every stage from a new checkout; R12 and R13 ran
+  the two ECO stages on its routed database. The stage keys of synthesis to
+  detailed routing are the same at 7767296 as in R11, so a clean run of that
+  commit would start with R11's stages, but that run has not been made.
 
 - The 5-hour bar for a clean `make signoff` is met on the machine of R10
   (4 h 26 min) and was missed on the slower machine of R8 and R9 (about
@@ -166,13 +182,26 @@ Known weaknesses, listed and not fixed:
   beat but before its last output is not tested.
 - `live_sums` reads sums only during passes whose points all add the same
   terms, so that the bench can tell the values a sum held.
-- On R11's final database the project's flat timing script
-  (`scripts/report_timing.tcl` with sign-off's SS extraction) reads -17.7 ps
-  on 42 endpoints of `u_collect`, where sign-off's `slack` passes at +1.9 ps;
-  on R10 the two agreed. The difference was not traced.
-- `signoff run --release` has not run on R11, and R11's sign-off ran with the
-  checkout moved from 09899c9 to 58f54ea during the flow (no stage input
-  differs between them).
+- Up to 7612651 the project's flat timing and clock reports read the
+  constraints before the parasitics, so the port budgets were set from the
+  mean clock arrival without wires (530.1 ps at SS on R11's block, where
+  sign-off measured 438.6 ps), and the report read -17.7 ps on 42 input
+  paths of `u_collect` where sign-off read +1.9 ps. They now read the SPEF
+  first, as sign-off does, and gave sign-off's figures on R11's block
+  (setup +1.9 ps, hold +25.2 ps at SS).
+- The tree stage still builds leaf nets of `u_neq`'s high-half clock gates
+  that cross a macro: the registers of one accumulator lie on both sides of
+  it and the leaf buffers in the channel east of it. The ECO stage's clock
+  slew step buffers the far pins afterwards; the tree stage is unchanged.
+- The clock slew step judges slew at the slow corner with placement
+  estimates for the nets it changes. Once routed, its buffers' input wires
+  were slower than estimated, which cost R12 its hold at FF (-5.9 ps); the
+  eco_hold stage repairs that after the route, at the cost of a second
+  incremental route (about an hour, most of it the router's first iteration
+  over the whole die).
+- The eco_hold stage's late-register step moves a clock pin one buffer up
+  its tree by the flow's own measure of the mean clock arrival, and has run
+  on one block only (R13, two registers).
 
 - The four-state reset simulation runs the RTL as Yosys elaborates it
   (proc only), since Icarus cannot read several of its constructs.
@@ -223,9 +252,11 @@ change records, documents and `scripts/ir_compare.tcl`, which `make signoff`
 does not run; none changes the RTL, the constraints, the flow or the
 sign-off configuration.
 
-Release 1.0.1 is meant to be the repaired RTL of 09899c9 laid out again from
-a new checkout. Run R11 is its first layout (`runs/route.rst`, "Run R11";
-`runs/R11_signoff.txt`). It is not released, because sign-off's `clocks`
-check fails (see Status). Release 1.0's flow has no functional ECO script or
-patch that the new layout leaves unused: its ECO stage (`flow/eco.tcl`) is a
-stage of the flow that built R11 as well.
+Release 1.0.1 is the repaired RTL of 09899c9 with the flow of 7767296,
+built by runs R11 to R13 in one build folder (see "Release 1.0.1" above):
+`make signoff SIGNOFF_ARGS=--record` at 7767296, the last of them, gave
+SIGNOFF PASS (28 checks passed). `signoff run --release` on the same build was started after it and had not ended when this was written. The project's checks of the same make: all passed, with the starting utilization as a listed miss.
+The commits after 7767296 change records and documents only. Release 1.0's
+flow has no functional ECO script or patch that the new layout leaves unused:
+its ECO stage (`flow/eco.tcl`) is a stage of the flow that built release
+1.0.1 as well, and `flow/eco_hold.tcl` is new with it.
