@@ -670,4 +670,5 @@ run that fails before it. Its netlist has 127,781 standard cells on
 16,033 um2 by synthesis's own report, against 134,460 cells on 16,520 um2 for
 the frozen netlist. The 756 new flip-flops add 220 um2, while the mapping of
 the logic shrinks, by 4 to 7% of the cells with either repair alone. The
-outline stays as frozen. Run R11 placed and routed it at 145,549 cells.
+outline stays as frozen. Run R11 placed and routed it at 145,549 cells, and the
+ECO stages of runs R12 and R13 brought it to 145,847 (release 1.0.1).
