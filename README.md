@@ -255,7 +255,7 @@ sign-off configuration.
 Release 1.0.1 is the repaired RTL of 09899c9 with the flow of 7767296,
 built by runs R11 to R13 in one build folder (see "Release 1.0.1" above):
 `make signoff SIGNOFF_ARGS=--record` at 7767296, the last of them, gave
-SIGNOFF PASS (28 checks passed). `signoff run --release` on the same build was started after it and had not ended when this was written. The project's checks of the same make: all passed, with the starting utilization as a listed miss.
+SIGNOFF PASS (28 checks passed). `signoff run --release` on the same build then gave SIGNOFF PASS (29 checks passed, among them `record`, which found R13's figures equal to those of `runs/signoff.csv`; `runs/R13_signoff.txt`). The project's checks of the same make: all passed, with the starting utilization as a listed miss.
 The commits after 7767296 change records and documents only. Release 1.0's
 flow has no functional ECO script or patch that the new layout leaves unused:
 its ECO stage (`flow/eco.tcl`) is a stage of the flow that built release
