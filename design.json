@@ -59,13 +59,13 @@
     "seconds": 36,
     "plusargs": [
       "+test=workload",
-      "+test=normals,abandon",
+      "+test=normals,abandon,abandon_ended,abandon_flush",
       "+test=self_match",
       "+test=yaw_wrap",
       "+test=two_passes",
       "+test=saturation,live_sums",
       "+test=gaps +seed=1",
-      "+test=gaps,abandon +seed=2",
+      "+test=gaps,abandon,abandon_ended,abandon_flush +seed=2",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=regs",

@@ -9,7 +9,7 @@ module icp_pt_in (
   output logic        s_pt_tready,
   output logic        q0_valid,
   input  logic        q0_ready,
-  input  logic        q0_drop,
+  input  logic        normal_enable,
   output logic [63:0] q0_data,
   output logic        q0_last,
   output logic        q1_valid,
@@ -37,9 +37,34 @@ module icp_pt_in (
   logic [1:0]  queue_full;
   logic [1:0]  queue_push;
   logic [1:0]  queue_pop;
+  logic        main_stale;
+  logic        skid_stale;
+  logic        main_drop;
+
+  // abandon (interface manual, registers, NORMAL_ENABLE)
+  // What is dropped follows the beats taken at the port. A clear drops every
+  // tdest 0 beat that waits in the block, since each belongs to a frame whose
+  // outputs are not complete. When the port has taken a frame's first beat but
+  // not its tlast beat, the clear also drops every tdest 0 beat taken until
+  // NORMAL_ENABLE is set again; otherwise the beats taken after the clear wait
+  // in the tdest 0 queue.
+  logic        enable_q;
+  logic        clear;
+  logic        set;
+  logic        mark;
+  logic        q0_drop;
+  logic        drop_start;
+  logic        drop_now;
+  logic        taken0;
+  logic        taken_last;
+  logic        port_end;
+  logic        port_open;
+  logic        port_open_q;
+  logic [6:0]  port_beam;
 
   assign accept    = s_pt_tvalid && s_pt_tready;
-  assign main_pop  = main_valid && !queue_full[main_dest];
+  assign main_drop = !main_dest && (main_stale || clear || q0_drop);
+  assign main_pop  = main_valid && (main_drop || !queue_full[main_dest]);
   assign main_load = !main_valid || main_pop;
   assign skid_load = accept && !(main_load && !skid_valid);
 
@@ -56,13 +81,66 @@ module icp_pt_in (
       main_valid  <= 1'b0;
       skid_valid  <= 1'b0;
       s_pt_tready <= 1'b0;
+      main_stale  <= 1'b0;
+      skid_stale  <= 1'b0;
     end else begin
       if (main_load) begin
         main_valid <= skid_valid || accept;
+        main_stale <= skid_valid && (skid_stale || mark);
+      end else begin
+        main_stale <= main_stale || mark;
+      end
+      if (skid_load) begin
+        skid_stale <= 1'b0;
+      end else begin
+        skid_stale <= skid_stale || mark;
       end
       skid_valid  <= skid_valid_next;
       s_pt_tready <= !skid_valid_next;
     end
+  end
+
+  // clear: the first cycle with NORMAL_ENABLE at 0; set: the first with it at 1
+  assign clear = enable_q && !normal_enable;
+  assign set   = !enable_q && normal_enable;
+  // beats that wait in the skid buffer at a clear, or at the set that ends a
+  // drop, were taken before it and are dropped when they leave
+  assign mark  = clear || (set && q0_drop);
+
+  // the frame at the port, counting every tdest 0 beat taken up to the
+  // previous cycle that is not dropped on arrival
+  assign port_end   = taken0 && port_beam == 7'd127 && taken_last;
+  assign port_open  = taken0 ? !port_end : port_open_q;
+  assign drop_start = clear && port_open;
+  assign drop_now   = (q0_drop && !normal_enable) || drop_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_q    <= 1'b1;
+      q0_drop     <= 1'b0;
+      taken0      <= 1'b0;
+      port_open_q <= 1'b0;
+      port_beam   <= '0;
+    end else begin
+      enable_q <= normal_enable;
+      if (normal_enable) begin
+        q0_drop <= 1'b0;
+      end else if (drop_start) begin
+        q0_drop <= 1'b1;
+      end
+      taken0 <= accept && !s_pt_tdest && !drop_now;
+      if (drop_start) begin
+        port_open_q <= 1'b0;
+        port_beam   <= '0;
+      end else if (taken0) begin
+        port_open_q <= !port_end;
+        port_beam   <= port_end ? 7'd0 : port_beam + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_last <= s_pt_tlast;
   end
 
   always_ff @(posedge clk) begin
@@ -85,7 +163,7 @@ module icp_pt_in (
   end
 
   // queues by tdest
-  assign queue_push[0] = main_pop && !main_dest && !q0_drop;
+  assign queue_push[0] = main_pop && !main_dest && !main_drop;
   assign queue_push[1] = main_pop && main_dest;
   assign queue_pop[0]  = q0_valid && q0_ready;
   assign queue_pop[1]  = q1_valid && q1_ready;
@@ -100,7 +178,7 @@ module icp_pt_in (
     logic [3:0] count;
 
     always_ff @(posedge clk) begin
-      if (rst || (g == 0 && q0_drop)) begin
+      if (rst || (g == 0 && (q0_drop || clear))) begin
         write_index <= '0;
         read_index  <= '0;
         count       <= '0;

@@ -9,7 +9,6 @@ module icp_window #(
   output logic                          q0_ready,
   input  logic [63:0]                   q0_data,
   input  logic                          q0_last,
-  output logic                          q0_drop,
   output logic [NUM_ENGINES-1:0]        job_load,
   output logic signed [5:0][25:0]       job_a,
   input  logic [NUM_ENGINES-1:0]        job_ready,
@@ -115,7 +114,6 @@ module icp_window #(
   logic       start;
   logic       accept;
   logic       flushing;
-  logic       frame_open;
   logic [7:0] flush_count;
   logic [6:0] beam;
   logic [9:0] column;
@@ -178,26 +176,6 @@ module icp_window #(
           column_ge2 <= 1'b0;
         end
       end
-    end
-  end
-
-  // abandon
-  // A frame cleared after its first beat and before its tlast beat can leave
-  // beats in u_pt_in that the next frame would take as its own. They are
-  // dropped, with every tdest 0 beat offered until NORMAL_ENABLE is set again.
-  always_ff @(posedge clk) begin
-    if (rst || !normal_enable) begin
-      frame_open <= 1'b0;
-    end else if (accept) begin
-      frame_open <= !(beam == 7'd127 && q0_last);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || normal_enable) begin
-      q0_drop <= 1'b0;
-    end else if (frame_open) begin
-      q0_drop <= 1'b1;
     end
   end
 

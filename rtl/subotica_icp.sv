@@ -98,9 +98,9 @@ module subotica_icp #(
   assign scan_out = '0;
 
   // point queues
+  logic        normal_enable;
   logic        q0_valid;
   logic        q0_ready;
-  logic        q0_drop;
   logic [63:0] q0_data;
   logic        q0_last;
   logic        q1_valid;
@@ -119,7 +119,7 @@ module subotica_icp #(
     .s_pt_tready(s_pt_tready),
     .q0_valid   (q0_valid),
     .q0_ready   (q0_ready),
-    .q0_drop    (q0_drop),
+    .normal_enable(normal_enable),
     .q0_data    (q0_data),
     .q0_last    (q0_last),
     .q1_valid   (q1_valid),
@@ -142,7 +142,6 @@ module subotica_icp #(
   logic [NUM_ENGINES-1:0]                   result_valid;
   logic [NUM_ENGINES-1:0]                   result_ready;
   logic signed [NUM_ENGINES-1:0][2:0][23:0] result_v;
-  logic                                     normal_enable;
 
   icp_window #(
     .NUM_ENGINES(NUM_ENGINES)
@@ -155,7 +154,6 @@ module subotica_icp #(
     .q0_ready     (q0_ready),
     .q0_data      (q0_data),
     .q0_last      (q0_last),
-    .q0_drop      (q0_drop),
     .job_load     (job_load),
     .job_a        (job_a),
     .job_ready    (job_ready),

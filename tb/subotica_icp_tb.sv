@@ -1193,6 +1193,182 @@ module subotica_icp_tb;
     end
   endtask
 
+  // Outputs recorded since rec_count was cleared: a prefix of the abandoned
+  // frame whose normals start at nrm_mem[first_gone], without tlast, then the
+  // normals nrm_mem[first_whole] to nrm_mem[first_whole + whole - 1] exactly.
+  task automatic check_after_abandon(input string what, input int first_gone, input int gone,
+                                     input int first_whole, input int whole);
+    int leftover;
+
+    leftover = rec_count - whole;
+    $display("%s: %0d outputs, %0d of them from the abandoned frame", what, rec_count, leftover);
+    if (leftover < 0 || leftover >= gone || rec_count > MAX_NRM) begin
+      fail($sformatf("%s: %0d outputs, expected %0d whole after fewer than %0d from the abandoned frame",
+                     what, rec_count, whole, gone));
+      return;
+    end
+    for (int i = 0; i < leftover; i++) begin
+      if (rec_mem[i] !== {1'b0, nrm_mem[first_gone + i][127:0]}) begin
+        fail($sformatf("%s: output %0d of the abandoned frame: got tlast %b data %h, expected tlast 0 data %h",
+                       what, i, rec_mem[i][128], rec_mem[i][127:0], nrm_mem[first_gone + i][127:0]));
+      end
+    end
+    for (int i = 0; i < whole; i++) begin
+      if (rec_mem[leftover + i] !== nrm_mem[first_whole + i][128:0]) begin
+        fail($sformatf("%s: output %0d after the abandoned frame: got tlast %b data %h, expected tlast %b data %h",
+                       what, i, rec_mem[leftover + i][128], rec_mem[leftover + i][127:0],
+                       nrm_mem[first_whole + i][128], nrm_mem[first_whole + i][127:0]));
+      end
+    end
+  endtask
+
+  // NORMAL_ENABLE cleared after the port has taken frame A's tlast beat, while
+  // A's last beats and outputs still wait in the block (interface manual,
+  // registers): A is abandoned, and frame B, offered from the cycle after the
+  // clear, waits in the tdest 0 queue and comes out whole, as does C.
+  task automatic test_abandon_ended();
+    bit ok;
+    int frame_a;
+    int frame_b;
+    int frame_c;
+    int pause;
+    int pulses;
+    bit a_done;
+
+    load_case("abandon", ok);
+    if (!ok) return;
+    frame_a = int'(meta_mem[4]);
+    frame_b = int'(meta_mem[8]);
+    frame_c = int'(meta_mem[12]);
+    if (n_passes != 4 || n_nrm != frame_a + 2 * frame_b + frame_c) begin
+      fail("abandon_ended: case does not hold frames A, B, C and B");
+      return;
+    end
+    write_registers(1'b1, 0, 0);
+    rec_count = 0;
+    nrm_record = 1;
+    nrm_hold = 1;
+
+    // frame A whole; m_nrm_tready is raised for one cycle each time the port
+    // has stopped for 24 cycles, and stays low once A's beats are all taken
+    a_done = 0;
+    pulses = 0;
+    fork
+      begin
+        drive_points(0, frame_a, 1'b0, 1'b0, 1'b0);
+        a_done = 1;
+      end
+      begin
+        int stopped;
+        stopped = 0;
+        while (!a_done) begin
+          @(negedge clk_core);
+          stopped = s_pt_tready !== 1'b1 ? stopped + 1 : 0;
+          if (stopped >= 24 && !a_done) begin
+            nrm_hold = 0;
+            @(negedge clk_core);
+            nrm_hold = 1;
+            stopped = 0;
+            pulses++;
+          end
+        end
+      end
+    join
+    repeat (20) @(posedge clk_core);
+    $display("abandon_ended: frame A taken whole, %0d of its %0d outputs taken, %0d pulses of m_nrm_tready",
+             rec_count, frame_a, pulses);
+    if (rec_count >= frame_a) begin
+      fail("abandon_ended: frame A's outputs were all taken before the clear, so nothing was abandoned");
+      return;
+    end
+
+    // clear; B is offered from the cycle after the write and waits
+    cfg_write(ADDR_CONTROL, 32'h0000_0000);
+    nrm_hold = 0;
+    rng_cfg = xorshift(rng_cfg);
+    pause = 200 + int'(rng_cfg[15:0]) % 801;
+    fork
+      drive_points(frame_a, frame_b, 1'b0, 1'b0, 1'b0);
+      begin
+        repeat (pause) @(posedge clk_core);
+        cfg_write(ADDR_CONTROL, 32'h0000_0001);
+      end
+    join
+    drive_points(frame_a + frame_b, frame_c, 1'b0, 1'b0, 1'b0);
+    wait_record_idle(3000);
+    nrm_record = 0;
+    check_after_abandon("abandon_ended", 0, frame_a, frame_a, frame_b + frame_c);
+  endtask
+
+  // NORMAL_ENABLE cleared while frame Z, taken whole at the port, is flushed
+  // through the engines and the port has taken the first beats of frame A:
+  // A is abandoned with Z, its waiting beats and its offered beat are dropped,
+  // and frame B after the set comes out whole.
+  task automatic test_abandon_flush();
+    bit ok;
+    int frame_a;
+    int frame_z;
+    int frame_y;
+    int base_y;
+    int taken_before;
+    int taken_y;
+    int pause;
+
+    load_case("abandon", ok);
+    if (!ok) return;
+    frame_a = int'(meta_mem[4]);
+    frame_z = int'(meta_mem[8]);
+    frame_y = int'(meta_mem[12]);
+    if (n_passes != 4 || n_nrm != frame_a + 2 * frame_z + frame_y) begin
+      fail("abandon_flush: case does not hold frames A, B, C and B");
+      return;
+    end
+    // Z is the case's frame B, the frame taken in part is its frame C, and the
+    // frame after the set is its second frame B
+    base_y = frame_a + frame_z;
+    write_registers(1'b1, 0, 0);
+    rec_count = 0;
+    nrm_record = 1;
+    nrm_hold = 0;
+
+    // Z and the next frame back to back; the DMA engine stops once the port
+    // has stayed stopped for longer than a normal takes, keeping its beat offered
+    pt_stop_after = 1;
+    taken_before = pt_taken;
+    fork
+      drive_points(frame_a, frame_z + frame_y, 1'b0, 1'b0, 1'b0);
+    join_none
+    wait (pt_cmd_valid);
+    wait (pt_stopping || !pt_cmd_valid);
+    if (!pt_stopping) begin
+      fail("abandon_flush: the port took both frames whole, so no frame was abandoned");
+      pt_stop_after = 0;
+      return;
+    end
+    taken_y = pt_taken - taken_before - frame_z;
+    $display("abandon_flush: the port stopped after all of Z and %0d beats of the next frame, %0d of Z's %0d outputs taken",
+             taken_y, rec_count, frame_z);
+    if (taken_y < 1 || taken_y >= frame_y) begin
+      fail($sformatf("abandon_flush: the port stopped after %0d beats of the next frame, not part way", taken_y));
+    end
+    if (rec_count >= frame_z) fail("abandon_flush: Z's outputs were all taken before the clear");
+
+    // the offered beat is taken and dropped once NORMAL_ENABLE is clear
+    cfg_write(ADDR_CONTROL, 32'h0000_0000);
+    wait (!pt_cmd_valid);
+    pt_stop_after = 0;
+    if (!pt_stopped) fail("abandon_flush: the offered beat was not taken after NORMAL_ENABLE was cleared");
+    rng_cfg = xorshift(rng_cfg);
+    pause = 200 + int'(rng_cfg[15:0]) % 801;
+    repeat (pause) @(posedge clk_core);
+    cfg_write(ADDR_CONTROL, 32'h0000_0001);
+
+    drive_points(base_y + frame_y, frame_z, 1'b0, 1'b0, 1'b0);
+    wait_record_idle(3000);
+    nrm_record = 0;
+    check_after_abandon("abandon_flush", frame_a, frame_z, base_y + frame_y, frame_z);
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] pattern;
@@ -1654,6 +1830,8 @@ module subotica_icp_tb;
         live_reads = 0;
       end
       "abandon": test_abandon();
+      "abandon_ended": test_abandon_ended();
+      "abandon_flush": test_abandon_flush();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "regs": test_regs();
