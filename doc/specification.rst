@@ -280,9 +280,10 @@ Projection
    defined result.
 
 Because the azimuth CORDIC runs on q without scaling and its shifts truncate,
-its error grows as 1/r_xy, up to 81 BAU near r_xy = 2^9 (1 m), 44 BAU at 2 m
-and under 7 BAU beyond 16 m, and a point near the sensor can map to the
-neighbouring column (a column is 64 BAU).
+its error falls roughly as 1/r_xy: at most 82 BAU from r_xy = 500 (1 m),
+49 BAU from r_xy = 1,024 (2 m) and under 7 BAU from r_xy = 8,192 (16 m), and
+a point near the sensor can map to the neighbouring column (a column is 64
+BAU).
 
 Reference band
 ~~~~~~~~~~~~~~
