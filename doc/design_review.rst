@@ -6,8 +6,8 @@ later by a second reading of the plan and the requirements. Each finding
 below gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Model tests are in
 ``model/test_icp_model.py``, bench runs are the ``+test=`` runs of
-``tb/subotica_icp_tb.sv``. Rows D1 and D2 are defects of release 1.0's RTL,
-seen at the ports with legal input.
+``tb/subotica_icp_tb.sv``. Rows D1 and D2 are defects of release 1.0's RTL
+and row D3 of release 1.0.1's, seen at the ports with legal input.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +185,32 @@ seen at the ports with legal input.
      - A clear after a frame's first beat and before its ``tlast`` beat
        empties the tdest 0 queue and drops tdest 0 beats until the bit is set
        again. A clear between frames still keeps the next frame's beats.
-     - bench ``abandon`` (in the ``normals,abandon`` and
-       ``gaps,abandon +seed=2`` runs); model test of the abandoned frame
+     - bench ``abandon`` (in the ``normals,abandon,abandon_ended,abandon_flush``
+       and ``gaps,abandon,abandon_ended,abandon_flush +seed=2`` runs); model
+       test of the abandoned frame
      - both runs fail on release 1.0's RTL (the offered beat is never taken
        and 529 of 640 outputs arrive), and pass on the repaired RTL with 8
        outputs of the abandoned frame before the 640 of the next three
+   * - D3
+     - A clear of NORMAL_ENABLE dropped what followed from the window unit's
+       position, which the port cannot see. Cleared after the port took frame
+       A's ``tlast`` beat but before the window unit reached it, it dropped
+       the next frame, offered after the clear. Cleared while the window unit
+       flushed a frame and the port had taken the first beats of the next
+       one, it kept those beats: the DMA engine's offered beat was never
+       taken, and after a set anyway they began the frame after it.
+     - high
+     - ``u_pt_in`` decides the drop from the beats taken at the port: a clear
+       drops every tdest 0 beat that waits in the block, and, when the port
+       has taken a frame's first beat but not its ``tlast`` beat, every tdest
+       0 beat taken until the set (interface manual, registers).
+     - bench ``abandon_ended`` and ``abandon_flush`` (in the same two runs);
+       model tests of the clear after the port's ``tlast`` and of the clear
+       behind an ended frame
+     - on release 1.0.1's RTL each test, run alone at seeds 1 and 2, fails
+       (``abandon_ended``: 371 outputs where 384 of frames B and C were due
+       after frame A's; ``abandon_flush``: the offered beat not taken within
+       60,000 cycles, and the next frame shifted); on the repaired RTL both
+       pass, with 243 and 139 outputs of the abandoned frame before the whole
+       frames; both model tests fail on release 1.0.1's model and pass on the
+       repaired one

@@ -7,8 +7,8 @@ nine SRAM macros inside. Its ports, registers and protocols are specified in
 the interface manual (Subotica-ICP interface), and its function, clocking and
 floorplan in the specification (Subotica-ICP specification).
 
-The block is signed off: run R10, one ``make signoff`` from a new checkout of
-commit ea2034b (release 1.0), gave SIGNOFF PASS, and ``signoff run --release``
+Release 1.0 is signed off: run R10, one ``make signoff`` from a new checkout
+of commit ea2034b, gave SIGNOFF PASS, and ``signoff run --release``
 on its build gave SIGNOFF PASS as well. The measured figures below are those
 of run R10 and are named as such; a figure of an earlier run is named too,
 and what was not measured says so. Run R10 is recorded in the routing run
@@ -16,6 +16,34 @@ record, section Run R10, and its sign-off excerpts in ``runs/R10_signoff.txt``.
 Runs R8 and R9 gave the same figures wherever both measured them, except for
 the port registers' clock spread, which the ECO stage's leaf buffers (from
 R9) brought from 45.8 to 36.6 ps.
+
+Release 1.0.2
+-------------
+
+Release 1.0.2 is the RTL of commit 4fa1cc9, which repairs what a clear of
+``NORMAL_ENABLE`` drops (design review, row D3). It changes no port, register
+address or timing budget. Its layout, run R14, is one ``make signoff`` from a
+new checkout with an empty build folder; until that run gives SIGNOFF PASS,
+release 1.0.2 is not signed off, and the figures below are release 1.0.1's
+and 1.0's where they say so. For the top level it changes one behaviour, as
+the interface manual (registers) states it:
+
+- A clear of ``NORMAL_ENABLE`` before a frame's last output beat abandons
+  every frame whose last output beat has not been taken, and drops their
+  beats that wait in the block. When the port has taken a frame's first beat
+  but not its ``tlast`` beat, it also drops every tdest 0 beat taken until
+  ``NORMAL_ENABLE`` is set again, and the DMA engine must stop that frame,
+  see its last offered beat taken, and offer the next frame only after the
+  write that sets ``NORMAL_ENABLE``. Otherwise the tdest 0 beats offered after
+  the clear wait in the tdest 0 queue.
+
+Release 1.0.1 decides the same drop from the window unit's position in the
+frame, which the port cannot see: a clear after the port has taken a frame's
+``tlast`` beat but before the window unit reaches it drops the next frame,
+and a clear while the window unit flushes a frame keeps the next frame's
+first beats, which then begin the frame after the set. On release 1.0.1 only
+a clear between frames, once the last output beat of the frame has been
+taken, has the same outcome in every timing.
 
 Release 1.0.1
 -------------
@@ -35,10 +63,11 @@ it changes two behaviours:
   held. Release 1.0 could return a low word that was off by a multiple of
   2^26.
 - ``NORMAL_ENABLE`` cleared in mid-frame drops the frame's beats that wait in
-  the block and every tdest 0 beat offered until it is set again. The DMA
-  engine must stop the abandoned frame, see its last offered beat taken, and
-  offer the next frame only after the write that sets ``NORMAL_ENABLE``
-  (interface manual, registers).
+  the block and every tdest 0 beat offered until it is set again, where the
+  window unit has not ended the frame; release 1.0.2 decides this from the
+  port instead (section Release 1.0.2). The DMA engine must stop the
+  abandoned frame, see its last offered beat taken, and offer the next frame
+  only after the write that sets ``NORMAL_ENABLE``.
 
 Its layout was built from the repaired RTL with release 1.0's outline, in
 run R11 up to detailed routing, and finished by the ECO stages of runs R12

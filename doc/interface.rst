@@ -360,19 +360,28 @@ The accumulators are, in order: the 21 terms of J^T J (00, 01, 02, 03, 04,
 05, 11, 12, ..., 55), the six terms of J^T e, e^2 and the match count.
 
 ``NORMAL_ENABLE`` = 0 makes the window unit take no tdest 0 beat. Cleared
-between frames, once the last output beat of the frame has been taken, it has
-no other effect, and the next frame's beats wait in the tdest 0 queue. Cleared
-earlier, it abandons the frame. Points whose windows were not complete give no
-output, and which those are depends on timing. Only a frame whose windows
-were all completed gives an output with ``m_nrm_tlast``.
+between frames, once the last output beat of the frame has been taken and
+before the port has taken a beat of the next frame, it has no other effect,
+and the next frame's beats wait in the tdest 0 queue. Cleared earlier, it
+abandons every frame whose last output beat has not been taken. Points whose
+windows were not complete give no output, and which those are depends on
+timing. Only a frame whose windows were all completed gives an output with
+``m_nrm_tlast``.
 
-When the frame's ``tlast`` beat has not been taken, the abandon also drops the
-frame's beats that wait in the block, and every tdest 0 beat offered until
-``NORMAL_ENABLE`` is set again. A DMA engine must therefore stop the abandoned
-frame and see its last offered beat taken before it sets ``NORMAL_ENABLE``,
-and must offer the next frame only after that write. The first tdest 0 beat
-after ``NORMAL_ENABLE`` changes from 0 to 1 starts a new frame. A write of 1
-while ``NORMAL_ENABLE`` is 1 has no effect.
+What the abandon drops follows the beats that the port has taken, which is
+what a DMA engine sees. At the port, a frame begins with the first tdest 0
+beat taken after reset, after the beat that ends the previous frame, or after
+the write that ends a drop (below), and it ends with the tdest 0 beat taken
+with ``tlast`` on beam 127; a ``tlast`` on another beam does not end it. The
+abandon drops the abandoned frames' beats that wait in the block. When the
+port has taken a frame's first beat but not its ``tlast`` beat, the abandon
+also drops every tdest 0 beat taken until ``NORMAL_ENABLE`` is set again. A
+DMA engine must therefore stop that frame and see its last offered beat taken
+before it sets ``NORMAL_ENABLE``, and must offer the next frame only after
+that write. Otherwise the tdest 0 beats offered after the clear are kept:
+they wait in the tdest 0 queue until ``NORMAL_ENABLE`` is set. The first tdest
+0 beat that the window unit takes after ``NORMAL_ENABLE`` changes from 0 to 1
+starts a new frame. A write of 1 while ``NORMAL_ENABLE`` is 1 has no effect.
 
 Requests that meet
 ------------------

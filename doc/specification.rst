@@ -102,10 +102,18 @@ that the registered beat is bound for is full, so a full queue holds back
 the beats of the other kind behind it. The tdest 0 queue feeds ``u_window``
 and the tdest 1 queue feeds ``u_proj``.
 
-When ``NORMAL_ENABLE`` is cleared after a frame's first beat and before its
-``tlast`` beat, ``u_window`` raises ``q0_drop`` until the bit is set again.
-The tdest 0 queue is then held empty, and every tdest 0 beat that leaves the
-skid buffer is dropped, so no beat of the abandoned frame reaches the next one.
+``u_pt_in`` also decides what a clear of ``NORMAL_ENABLE`` drops (interface
+manual, registers), from the beats that the port has taken. It counts the
+tdest 0 beats that the port takes, modulo 128, from the frame's first beat to
+the beat with ``tlast`` at count 127, which ends the frame. In the first cycle
+with the bit at 0 it empties the tdest 0 queue and marks the beats in the skid
+buffer, and a marked tdest 0 beat is dropped as it leaves. When the port had
+taken a frame's first beat but not its ``tlast`` beat, it also raises
+``q0_drop`` until the bit is set again: the tdest 0 queue is held empty, every
+tdest 0 beat that leaves the skid buffer is dropped, and the count starts
+again from the set. The beats still in the skid buffer at that set are marked
+too. Otherwise the tdest 0 beats taken after the clear wait in the queue. No
+beat of an abandoned frame reaches the next one.
 
 Window unit
 ~~~~~~~~~~~
@@ -665,11 +673,15 @@ standard cells and the nine macros after synthesis) gives a die of 257.58 x
 the RTL needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
-Commit 09899c9 is the one such change so far. It repairs the live sum read
-and the abandoned frame (design review, rows D1 and D2), each with a bench
-run that fails before it. Its netlist has 127,781 standard cells on
+Commits 09899c9 and 4fa1cc9 are the two such changes so far. The first
+repairs the live sum read and the abandoned frame (design review, rows D1 and
+D2), each with a bench run that fails before it. Its netlist has 127,781 standard cells on
 16,033 um2 by synthesis's own report, against 134,460 cells on 16,520 um2 for
 the frozen netlist. The 756 new flip-flops add 220 um2, while the mapping of
 the logic shrinks, by 4 to 7% of the cells with either repair alone. The
 outline stays as frozen. Run R11 placed and routed it at 145,549 cells, and the
 ECO stages of runs R12 and R13 brought it to 145,847 (release 1.0.1).
+Commit 4fa1cc9 makes what a clear of ``NORMAL_ENABLE`` drops follow the
+beats taken at the port (design review, row D3), with two bench tests that
+fail before it. Its netlist has 126,403 standard cells by synthesis's report
+in run R14 (release 1.0.2).

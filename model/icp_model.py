@@ -420,6 +420,7 @@ class Block:
         self.frame = []
         self.emitted = 0
         self.dropping = False
+        self.port_beats = 0
 
         self._clear_pass()
         self.band_pixels = {}
@@ -443,8 +444,8 @@ class Block:
         data = to_unsigned(data, 32)
         if addr == ADDR_CONTROL:
             enable = data & 1
-            if self.control and not enable and self.frame:
-                self._abandon_frame()
+            if self.control and not enable:
+                self._abandon_frames()
             if enable:
                 self.dropping = False
             self.control = enable
@@ -515,10 +516,16 @@ class Block:
     # streams
 
     def push_point(self, word, dest, last=False):
+        """A beat taken at the port. port_beats counts the tdest 0 beats of
+        the frame that the port has begun, as a DMA engine sees it."""
         if dest:
             self.point_queue.append((word, bool(last)))
         elif not self.dropping:
             self.normal_queue.append((word, bool(last)))
+            if last and self.port_beats % BEAMS == BEAMS - 1:
+                self.port_beats = 0
+            else:
+                self.port_beats += 1
 
     def push_ref(self, word, last=False):
         self.ref_queue.append((word, bool(last)))
@@ -566,11 +573,17 @@ class Block:
             self.emitted += 1
             self.output.append((word, frame_end and self.emitted == stop))
 
-    def _abandon_frame(self):
+    def _abandon_frames(self):
+        """NORMAL_ENABLE cleared: every frame whose outputs are not all given
+        is abandoned, and its beats that wait are dropped. When the port has
+        taken a frame's first beat but not its tlast beat, every tdest 0 beat
+        taken until NORMAL_ENABLE is set again is dropped too."""
         self.frame = []
         self.emitted = 0
         self.normal_queue.clear()
-        self.dropping = True
+        if self.port_beats:
+            self.dropping = True
+            self.port_beats = 0
 
     # correspondence path
 

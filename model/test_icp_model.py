@@ -633,6 +633,61 @@ def test_normal_frame_abandoned():
     assert [word for word, _ in block.output[emitted + len(second):]] == model.normal_frame(second)
 
 
+def test_normal_frame_abandoned_after_port_tlast():
+    """normal path: a clear after the port took the frame's tlast, before the window unit reached it, keeps the next frame"""
+    rng = random.Random(16)
+    first = gen_cases.scan(range(3), gen_cases.IDENTITY, rng)
+    second = gen_cases.scan(range(2), gen_cases.IDENTITY, rng)
+    third = gen_cases.scan(range(1), gen_cases.IDENTITY, rng)
+    block = model.Block()
+    for word in first[:300]:
+        block.push_point(word, 0)
+    block.run()
+    for index, word in enumerate(first[300:]):
+        block.push_point(word, 0, 300 + index == len(first) - 1)
+    block.write(model.ADDR_CONTROL, 0)
+    emitted = len(block.output)
+    for index, word in enumerate(second):
+        block.push_point(word, 0, index == len(second) - 1)
+    block.run()
+    assert len(block.output) == emitted
+    block.write(model.ADDR_CONTROL, 1)
+    for index, word in enumerate(third):
+        block.push_point(word, 0, index == len(third) - 1)
+    block.run()
+    assert emitted == 299 - 128
+    assert [word for word, _ in block.output[:emitted]] == model.normal_frame(first)[:emitted]
+    assert not any(last for _, last in block.output[:emitted])
+    expected = []
+    for words in (second, third):
+        expected += [(word, index == len(words) - 1) for index, word in enumerate(model.normal_frame(words))]
+    assert block.output[emitted:] == expected
+
+
+def test_normal_frame_abandoned_behind_tlast():
+    """normal path: a clear after the port took a frame's first beats behind a frame the window unit ended drops them"""
+    rng = random.Random(17)
+    first = gen_cases.scan(range(2), gen_cases.IDENTITY, rng)
+    second = gen_cases.scan(range(2), gen_cases.IDENTITY, rng)
+    third = gen_cases.scan(range(2), gen_cases.IDENTITY, rng)
+    block = model.Block()
+    for index, word in enumerate(first):
+        block.push_point(word, 0, index == len(first) - 1)
+    block.run()
+    for word in second[:10]:
+        block.push_point(word, 0)
+    block.write(model.ADDR_CONTROL, 0)
+    block.push_point(second[10], 0)
+    block.write(model.ADDR_CONTROL, 1)
+    for index, word in enumerate(third):
+        block.push_point(word, 0, index == len(third) - 1)
+    block.run()
+    expected = []
+    for words in (first, third):
+        expected += [(word, index == len(words) - 1) for index, word in enumerate(model.normal_frame(words))]
+    assert block.output == expected
+
+
 def test_cases_up_to_date():
     """vectors: tests/cases matches the generator"""
     table = gen_cases.beam_table()
