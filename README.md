@@ -24,9 +24,19 @@ results are in `doc/design_review.rst`. The RTL was frozen at commit d81b42c
 needs a reason from a report, a review finding or a failing test. Commit
 09899c9 is such a change: it repairs a torn live `SUM*` read and the frames
 after an abandoned frame (design review, rows D1 and D2), each with a bench
-run that fails on release 1.0's RTL. It is release 1.0.1.
+run that fails on release 1.0's RTL. It is release 1.0.1. Commit 4fa1cc9 is
+another: it makes what a clear of `NORMAL_ENABLE` drops follow the beats
+taken at the port (design review, row D3), with two bench tests that fail on
+release 1.0.1's RTL. It is release 1.0.2, which is not signed off.
 
 ## Targets and results
+
+**Release 1.0.2, the RTL of 4fa1cc9, is not signed off.** Its layout is run
+R14, one `make signoff SIGNOFF_ARGS=--record` from a new checkout of 4fa1cc9
+with an empty build folder, started at 07:33 on 2026-12-25 (`runs/route.rst`,
+"Run R14"). It had not ended at this commit. Until a `make signoff` of release 1.0.2
+gives SIGNOFF PASS, the tables below are those of releases 1.0 and 1.0.1,
+whose RTL clears `NORMAL_ENABLE` as design review row D3 describes.
 
 Release 1.0 is signed off, and the table below is its run R10. Release
 1.0.1, the repaired RTL of 09899c9, is signed off by run R13: SIGNOFF PASS
@@ -153,6 +163,12 @@ final database: loop slack of every engine, floorplan, pins, reserved M7
 tracks, SLVT share, cell count, the four-state reset simulation, the scan
 shift through all 16 chains, the views' read-back and the clock report.
 
+Release 1.0.2 (RTL of 4fa1cc9) is not signed off: its run R14 has not
+ended (see "Targets and results"). The bench, model and documents describe
+release 1.0.2's RTL; the bench with coverage and mutants, the model tests and
+the four-state reset simulation pass on it
+(`signoff run --only design,bench,coverage,mutants`, 4 passed).
+
 Release 1.0.1 (repaired RTL, runs R11 to R13) is signed off. Open, each
 written down:
 
@@ -178,8 +194,9 @@ Known weaknesses, listed and not fixed:
 
 - The `abandon` bench test stops frame A at one point only (151 of 384 beats
   in both of its runs, since the stall is deterministic); the seeds vary the
-  stop delay and the pause. NORMAL_ENABLE cleared after a frame's `tlast`
-  beat but before its last output is not tested.
+  stop delay and the pause. `abandon_ended` and `abandon_flush` are
+  deterministic too apart from the pause: each clears at one point (after
+  233 of frame A's 384 outputs, and with 10 beats of the next frame taken).
 - `live_sums` reads sums only during passes whose points all add the same
   terms, so that the bench can tell the values a sum held.
 - Up to 7612651 the project's flat timing and clock reports read the
@@ -256,7 +273,13 @@ Release 1.0.1 is the repaired RTL of 09899c9 with the flow of 7767296,
 built by runs R11 to R13 in one build folder (see "Release 1.0.1" above):
 `make signoff SIGNOFF_ARGS=--record` at 7767296, the last of them, gave
 SIGNOFF PASS (28 checks passed). `signoff run --release` on the same build then gave SIGNOFF PASS (29 checks passed, among them `record`, which found R13's figures equal to those of `runs/signoff.csv`; `runs/R13_signoff.txt`). The project's checks of the same make: all passed, with the starting utilization as a listed miss.
-The commits after 7767296 change records and documents only. Release 1.0's
+The commits after 7767296 up to 0853f40 change records and documents only. Release 1.0's
 flow has no functional ECO script or patch that the new layout leaves unused:
 its ECO stage (`flow/eco.tcl`) is a stage of the flow that built release
 1.0.1 as well, and `flow/eco_hold.tcl` is new with it.
+
+Release 1.0.2 is the RTL of 4fa1cc9 (design review, row D3) with the flow of
+release 1.0.1, unchanged: no file under `flow/`, `constraints/` or `signoff/`
+differs between 7767296 and 4fa1cc9. It is not signed off and not cut; run
+R14 builds it. Its layout uses every stage of that flow, the ECO stages among
+them, so no ECO script or metal patch is left unused by it.
