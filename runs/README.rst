@@ -319,3 +319,14 @@ the last column give the diagnosis and the change that followed.
      - 145,847
      - 20,065.6 (cells, sign-off)
      - ``route.rst``, ``R13_signoff.txt``
+   * - R14
+     - 4fa1cc9
+     - ``make signoff SIGNOFF_ARGS=--record`` from a new checkout with an empty build folder, release 1.0.2; started twice: the first start was ended by a stop of the machine in the eco_hold stage and its build was lost; the second start repeated its figures and had not ended at the last record (``route.rst``, "Run R14"); not signed off
+     - +0.9 (flow's extraction, SS, after the eco stage)
+     - 0.0
+     - -14.3 (flow's extraction, FF, after the eco stage)
+     - 0 (global routing, 31.80% usage)
+     - router: 28,730, 3,411, 2,088, 82, 8, 8, 0 (1 h 42 min, 47.2 GB peak); ECO route after the DRT-1231 retry 11,041, 5,430, 179, 9, 1, 1, 0 (93 min); 22 pins over the slew limit after it
+     - 144,012 after global routing
+     - (not measured)
+     - ``route.rst``

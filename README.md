@@ -14,7 +14,9 @@ final routing image reduced in size (`convert final_routing.webp.png -resize
 760x -colors 64`): the nine macros stand in one row along the north edge,
 the stream ports are on the south edge and the clock, reset, register and
 scan ports on the west edge. `runs/R2_final.png` shows R2's database with
-the flip-flops of each unit in their own colour.
+the flip-flops of each unit in their own colour. `runs/R14_eco_units.png` shows release 1.0.2's
+layout as far as R14 has built it, the eco stage's routed database, in the
+same way.
 
 The specification is `doc/specification.rst`, the ports, registers and
 protocols are in `doc/interface.rst`, the notes for the top level's
@@ -33,10 +35,18 @@ release 1.0.1's RTL. It is release 1.0.2, which is not signed off.
 
 **Release 1.0.2, the RTL of 4fa1cc9, is not signed off.** Its layout is run
 R14, one `make signoff SIGNOFF_ARGS=--record` from a new checkout of 4fa1cc9
-with an empty build folder, started at 07:33 on 2026-12-25 (`runs/route.rst`,
-"Run R14"). It had not ended at this commit. Until a `make signoff` of release 1.0.2
-gives SIGNOFF PASS, the tables below are those of releases 1.0 and 1.0.1,
-whose RTL clears `NORMAL_ENABLE` as design review row D3 describes.
+with an empty build folder (`runs/route.rst`, "Run R14"). R14 was started
+twice. The first start (07:33 on 2026-12-25) reached the eco_hold stage and
+was ended there by a stop of the machine, and its build folder was lost with
+it. The second start (12:45, a new checkout and an empty build folder again)
+repeated the first start's figures wherever they were compared, and was in
+the eco_hold stage's route at this commit; it had not ended, and no
+sign-off check has run on release 1.0.2's layout. Until a
+`make signoff` of release 1.0.2 gives SIGNOFF PASS, the tables below are
+those of releases 1.0 and 1.0.1, whose RTL clears `NORMAL_ENABLE` as design
+review row D3 describes. R14's pin placement is in `doc/pin_table.rst`: 327
+of the 445 signal pins moved from release 1.0.1's positions, by 2.9 um at the
+median and at most 52.7 um (`doc/integration.rst`, "Release 1.0.2").
 
 Release 1.0 is signed off, and the table below is its run R10. Release
 1.0.1, the repaired RTL of 09899c9, is signed off by run R13: SIGNOFF PASS
@@ -164,7 +174,8 @@ tracks, SLVT share, cell count, the four-state reset simulation, the scan
 shift through all 16 chains, the views' read-back and the clock report.
 
 Release 1.0.2 (RTL of 4fa1cc9) is not signed off: its run R14 has not
-ended (see "Targets and results"). The bench, model and documents describe
+ended (see "Targets and results"), and no sign-off check has run on its
+layout. The bench, model and documents describe
 release 1.0.2's RTL; the bench with coverage and mutants, the model tests and
 the four-state reset simulation pass on it
 (`signoff run --only design,bench,coverage,mutants`, 4 passed).
@@ -188,15 +199,36 @@ written down:
 
 - The 5-hour bar for a clean `make signoff` is met on the machine of R10
   (4 h 26 min) and was missed on the slower machine of R8 and R9 (about
-  8 h 45 min) with the same flow; the margin depends on the machine.
+  8 h 45 min) with the same flow; the margin depends on the machine. R14's first
+  start had run 4 h 52 min and was still in the eco_hold stage's route when
+  the machine stopped, so release 1.0.2's clean run misses the bar: its two
+  ECO stages each route again over the whole die (about 85 and 75 minutes
+  there). The second start, on a replacement machine of the same kind, took
+  2 h 57 min to the end of detailed routing against the first start's
+  2 h 22 min.
 
 Known weaknesses, listed and not fixed:
+
+- R14's eco stage leaves one net over the kit's 320 ps slew limit at FF with
+  the flow's routed extraction: `net45197`, which that stage's repair made (a
+  BUFx24 driving 54 inputs within 23 x 29 um), reads up to 324.5 ps at its
+  far inputs. The eco_hold stage's repair_design did not change it (the net
+  still has its 54 inputs in that stage's database); it judges slew with
+  placement estimates, which do not show the routed wire. Sign-off's
+  `electrical` check may therefore fail on R14; it has not run
+  (`runs/route.rst`, "Run R14").
 
 - The `abandon` bench test stops frame A at one point only (151 of 384 beats
   in both of its runs, since the stall is deterministic); the seeds vary the
   stop delay and the pause. `abandon_ended` and `abandon_flush` are
   deterministic too apart from the pause: each clears at one point (after
   233 of frame A's 384 outputs, and with 10 beats of the next frame taken).
+- The model test `test_projection_angles` asserts an azimuth error under
+  8 BAU for every sampled point with r_xy from 2,000 on (500 points of seed 7,
+  3 of them below r_xy = 8,192). The specification's bound from 1,024 to 8,192
+  is 49 BAU, and an exhaustive search found up to 24.99 BAU between 2,100
+  and 8,192, so the test's bound holds only for its sample there; it was
+  left as it is.
 - `live_sums` reads sums only during passes whose points all add the same
   terms, so that the bench can tell the values a sum held.
 - Up to 7612651 the project's flat timing and clock reports read the
@@ -248,8 +280,12 @@ Known weaknesses, listed and not fixed:
   die and then the router's stock rows; the first of those rows, which rips
   up only at violations, still takes as long as the incremental iteration
   (39 minutes in R8, 20 in R10), and why was not traced. The DRT-1231 retry
-  of `flow/eco_route.tcl` has not been exercised, and no detailed route on
-  this block has yet been resumed from a snapshot.
+  of `flow/eco_route.tcl` ran for the first time in R14's eco stage, in both
+  starts: the first route call stopped on `g_engine[0].u_engine.a00[23]`'s SE
+  pin, a net that the repair had not touched, and in the first start the
+  second call routed clean (`runs/route.rst`, "Run R14"). The stop costs the
+  stage the first call's time, 13 minutes in R14's second start. No detailed route on this
+  block has yet been resumed from a snapshot.
 - The stock iteration table in `flow/drt_steps.tcl` is taken from the
   router's source of a recent version, not read from the installed binary.
 - The port-register step of the ECO stage selects registers by the
