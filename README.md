@@ -214,7 +214,8 @@ Known weaknesses, listed and not fixed:
   BUFx24 driving 54 inputs within 23 x 29 um), reads up to 324.5 ps at its
   far inputs. The eco_hold stage's repair_design did not change it (the net
   still has its 54 inputs in that stage's database); it judges slew with
-  placement estimates, which do not show the routed wire. Sign-off's
+  placement estimates, which do not show the routed wire: the extracted net
+  puts most of its input capacitance behind about 2 kohm of wire. Sign-off's
   `electrical` check may therefore fail on R14; it has not run
   (`runs/route.rst`, "Run R14").
 
