@@ -149,3 +149,13 @@ export ECO_CLOCK_SLEW_ROUNDS = 2
 # 50.6 ps late at SS, 44.4 allowed; a BUFx24 level of the tree is about 20 ps).
 export ECO_PORT_LATE_PS = 36
 export ECO_PORT_LATE_ROUNDS = 2
+# Signal slew with the extraction, ahead of the repair (flow/eco_hold.tcl). In
+# run R14, 19 inputs of one net that the eco stage's repair made read 321.0 to
+# 324.5 ps at FF with the extraction against the kit's 320 ps, and the repair,
+# which judges slew with placement estimates, left them. Inputs above
+# ECO_SIGNAL_SLEW_PS at some corner, 20 ps inside the limit for the difference
+# between this extraction and sign-off's, get a buffer for the inputs of their
+# net within ECO_SIGNAL_SLEW_RADIUS um.
+export ECO_SIGNAL_SLEW_PS = 300
+export ECO_SIGNAL_SLEW_RADIUS = 10
+export ECO_SIGNAL_SLEW_BUFFER = BUFx4_ASAP7_75t_L

@@ -4,10 +4,13 @@
 # clock pins of port registers that are late on their clock (below), repairs
 # setup and hold as flow/eco.tcl does, and writes ECO_PLACED, whose changed
 # nets have no wires; flow/eco_route.tcl routes them and writes ECO_OUT. The
-# clock slew and early port-register steps of flow/eco.tcl do not run here.
+# clock slew and early port-register steps of flow/eco.tcl do not run here;
+# a slew step for signal nets, judged with the extraction, runs before repair
+# (below).
 foreach name {ECO_IN ECO_PLACED ECO_THREADS CORNERS PLATFORM_DIR DONT_USE_CELLS
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-  ECO_HOLD_MARGIN SETUP_SLACK_MARGIN ECO_PORT_LATE_PS ECO_PORT_LATE_ROUNDS} {
+  ECO_HOLD_MARGIN SETUP_SLACK_MARGIN ECO_PORT_LATE_PS ECO_PORT_LATE_ROUNDS
+  ECO_SIGNAL_SLEW_PS ECO_SIGNAL_SLEW_RADIUS ECO_SIGNAL_SLEW_BUFFER} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "eco: $name is not set"
   }
@@ -99,6 +102,101 @@ source $sdc
 set_propagated_clock [all_clocks]
 eco_report_timing before
 
+# Signal slew with the extraction. repair_design, below, judges slew with
+# placement estimates, which do not show a routed net's wire resistance. In run
+# R14 the eco stage's repair made net45197, a BUFx24 driving 54 inputs within
+# 23 x 29 um, whose far inputs read up to 324.5 ps at FF with the extraction
+# against the kit's 320 ps (the driver sees a pi model of 11.8 fF, 2.12 kohm
+# and 56.2 fF), and this stage's repair_design left it as it was. So before
+# repair, every input pin of a signal net whose slew with the extraction is
+# above ECO_SIGNAL_SLEW_PS at some corner is listed, worst first. Each listed
+# pin not yet taken seeds a group of its net's inputs within
+# ECO_SIGNAL_SLEW_RADIUS um of it, and each group gets a buffer at its centre,
+# fed from the net, so that the loads behind the routed wire see one input pin
+# instead of many. Clock nets are left to the eco stage's clock slew step.
+proc eco_pin_centre {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# {pin slew_ps} of every input pin of a signal net above limit_ps, worst first
+proc eco_signal_slew_pins {limit_ps} {
+  set found {}
+  set count 0
+  foreach pin [get_pins -filter "direction == input" */*] {
+    incr count
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "eco: slew of [get_full_name $pin] reads '$slew'"
+    }
+    if {$slew <= $limit_ps} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    lappend found [list [get_full_name $pin] $slew]
+  }
+  if {$count == 0} {
+    error "eco: no input pins found for the slew step"
+  }
+  return [lsort -real -decreasing -index 1 $found]
+}
+
+proc eco_signal_slew_step {seeds} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set radius [expr {round($::env(ECO_SIGNAL_SLEW_RADIUS) * $dbu)}]
+  set taken {}
+  set groups {}
+  foreach seed $seeds {
+    set name [lindex $seed 0]
+    if {[dict exists $taken $name]} continue
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    lassign [eco_pin_centre $pin] sx sy
+    set members {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set load_name [get_full_name $load]
+      if {[dict exists $taken $load_name]} continue
+      lassign [eco_pin_centre $load] x y
+      if {abs($x - $sx) + abs($y - $sy) <= $radius} {
+        lappend members $load
+        dict set taken $load_name 1
+      }
+    }
+    lappend groups [list [get_full_name $net] $name [lindex $seed 1] $members]
+  }
+  set count 0
+  foreach group $groups {
+    lassign $group net_name seed_name seed_slew members
+    set xs 0
+    set ys 0
+    foreach load $members {
+      lassign [eco_pin_centre $load] x y
+      incr xs $x
+      incr ys $y
+    }
+    set x [expr {double($xs) / [llength $members] / $dbu}]
+    set y [expr {double($ys) / [llength $members] / $dbu}]
+    incr count
+    puts [format "eco: signal slew buffer %d on %s for %d loads at (%.1f, %.1f), seed %s at %.1f ps" \
+      $count $net_name [llength $members] $x $y $seed_name $seed_slew]
+    # insert_buffer appends a number to the names that it is given
+    set buffer [insert_buffer -buffer_cell $::env(ECO_SIGNAL_SLEW_BUFFER) -load_pins $members -location [list $x $y] \
+      -buffer_name eco_sig_slew_$count -net_name eco_sig_slew_net_$count]
+    set placed [[[ord::get_db_block] findInst [get_full_name $buffer]] getLocation]
+    if {abs([lindex $placed 0] / double($dbu) - $x) > 5 || abs([lindex $placed 1] / double($dbu) - $y) > 5} {
+      error "eco: signal slew buffer $count placed at $placed, not near ($x, $y)"
+    }
+  }
+  return $count
+}
+
+set slew_seeds [eco_signal_slew_pins $::env(ECO_SIGNAL_SLEW_PS)]
+if {[llength $slew_seeds]} {
+  puts [format "eco: %d signal input pins above %s ps with the extraction, worst %.1f ps at %s" \
+    [llength $slew_seeds] $::env(ECO_SIGNAL_SLEW_PS) [lindex $slew_seeds 0 1] [lindex $slew_seeds 0 0]]
+} else {
+  puts "eco: no signal input pin above $::env(ECO_SIGNAL_SLEW_PS) ps with the extraction"
+}
+
 # repair
 remove_fillers
 set block [ord::get_db_block]
@@ -107,6 +205,8 @@ global_route -start_incremental
 # repair_design takes no parasitics source of its own on a routed block, so the
 # nets that it changes get placement estimates.
 est::set_parasitics_src placement
+set signal_slew_buffers [eco_signal_slew_step $slew_seeds]
+puts "eco: $signal_slew_buffers signal slew buffers"
 
 # Port registers: every register that an input port reaches or that reaches an
 # output port, apart from the clock ports. This is a superset of the registers
