@@ -288,6 +288,60 @@ def test_projection_angles():
         assert abs(el - expected) < 8
 
 
+def ring_points(low, width):
+    """every integer (x, y) with low <= r_xy < low + width"""
+    points = []
+    inner = low * low
+    outer = (low + width) * (low + width)
+    for x in range(-low - width, low + width + 1):
+        if outer - x * x <= 0:
+            continue
+        top = math.isqrt(outer - x * x - 1)
+        bottom = math.isqrt(max(inner - x * x - 1, 0)) + 1 if inner > x * x else 0
+        for y in range(bottom, top + 1):
+            points.append((x, y))
+            if y:
+                points.append((x, -y))
+    return points
+
+
+def azimuth_error(x, y):
+    _, angle = model.azimuth((x, y, 0))
+    expected = math.atan2(y, x) * 65536 / (2 * math.pi)
+    return abs((angle - expected + 32768) % 65536 - 32768)
+
+
+@pytest.mark.parametrize("low, high, bound, strict", [
+    (500, 1024, 82, False),
+    (1024, 8192, 49, False),
+    (8192, model.Q18_MAX, 7, True),
+])
+def test_projection_azimuth_bands(low, high, bound, strict):
+    """projection: azimuth error within the specification's bound for each r_xy band
+
+    The specification (Projection) bounds the azimuth error at 82 BAU from
+    r_xy = 500, 49 BAU from 1,024 and under 7 BAU from 8,192. Each band is
+    judged on every integer point of the ring one unit wide at its lower
+    edge and on 4,000 points drawn with log-uniform r_xy over the band. It is
+    a sample: the worst point of a band need not lie in either part.
+    """
+    rng = random.Random(low)
+    points = ring_points(low, 1)
+    ring = len(points)
+    while len(points) < ring + 4000:
+        r = math.exp(rng.uniform(math.log(low), math.log(high)))
+        t = rng.uniform(-math.pi, math.pi)
+        x, y = round(r * math.cos(t)), round(r * math.sin(t))
+        if max(abs(x), abs(y)) > model.Q18_MAX or not low <= math.hypot(x, y) < high:
+            continue
+        points.append((x, y))
+    worst = max(azimuth_error(x, y) for x, y in points)
+    if strict:
+        assert worst < bound, (low, worst)
+    else:
+        assert worst <= bound, (low, worst)
+
+
 def test_projection_extreme_widths():
     """projection: saturated q fits 20 bits in azimuth and needs 21 in elevation"""
     top = model.Q18_MAX

@@ -229,7 +229,12 @@ Known weaknesses, listed and not fixed:
   3 of them below r_xy = 8,192). The specification's bound from 1,024 to 8,192
   is 49 BAU, and an exhaustive search found up to 24.99 BAU between 2,100
   and 8,192, so the test's bound holds only for its sample there; it was
-  left as it is.
+  left as it is. `test_projection_azimuth_bands` judges the specification's
+  three bounds (82, 49 and under 7 BAU from r_xy = 500, 1,024 and 8,192) on
+  every integer point of the ring one unit wide at each band's lower edge
+  and on 4,000 log-uniform points of each band: worst 80.32, 31.67 and
+  5.27 BAU. It is a sample, not the exhaustive search, and it fails with
+  twelve CORDIC steps in place of sixteen (8.20 BAU from 8,192).
 - `live_sums` reads sums only during passes whose points all add the same
   terms, so that the bench can tell the values a sum held.
 - Up to 7612651 the project's flat timing and clock reports read the
