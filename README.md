@@ -36,12 +36,18 @@ release 1.0.1's RTL. It is release 1.0.2, which is not signed off.
 **Release 1.0.2, the RTL of 4fa1cc9, is not signed off.** Its layout is run
 R14, one `make signoff SIGNOFF_ARGS=--record` from a new checkout of 4fa1cc9
 with an empty build folder (`runs/route.rst`, "Run R14"). R14 was started
-twice. The first start (07:33 on 2026-12-25) reached the eco_hold stage and
+three times. The first start (07:33 on 2026-12-25) reached the eco_hold stage and
 was ended there by a stop of the machine, and its build folder was lost with
 it. The second start (12:45, a new checkout and an empty build folder again)
-repeated the first start's figures wherever they were compared, and was in
-the eco_hold stage's route at this commit; it had not ended, and no
-sign-off check has run on release 1.0.2's layout. Until a
+repeated the first start's figures wherever they were compared and reached
+the eco_hold stage's route; it was ended the same way, and its build folder
+was lost too. The third start (18:35, `make eco` from a new checkout of
+2809bd7, same flow) repeats them again on a slower machine, and was in
+detailed routing at this commit. No sign-off check has run on release
+1.0.2's layout. Release 1.0.2's flow differs from release 1.0.1's in the
+eco_hold stage only: commit 28d9677 adds a signal slew step with the routed
+extraction ahead of that stage's repair, which has not yet run on a routed
+database (see the weaknesses below). Until a
 `make signoff` of release 1.0.2 gives SIGNOFF PASS, the tables below are
 those of releases 1.0 and 1.0.1, whose RTL clears `NORMAL_ENABLE` as design
 review row D3 describes. R14's pin placement is in `doc/pin_table.rst`: 327
@@ -205,7 +211,15 @@ written down:
   ECO stages each route again over the whole die (about 85 and 75 minutes
   there). The second start, on a replacement machine of the same kind, took
   2 h 57 min to the end of detailed routing against the first start's
-  2 h 22 min.
+  2 h 22 min. The third start's machine took 2 h 17 min to the end of
+  global routing (second start: about 1 h 13 min) and 1 h 03 min for the
+  router's first iteration (24 min 36 s), like the machine of R8 and R9;
+  there a clean run of release 1.0.2 would need ten hours or more (an
+  estimate from those ratios). A probe of its global-routing database finds
+  1,104 of the clock pins above 40 ps that the eco stage buffers after
+  routing (1,153 there), so that step could run before detailed routing and
+  shorten the eco stage's route; the flow has not been changed for it
+  (`runs/route.rst`, "R14's third start").
 
 Known weaknesses, listed and not fixed:
 
@@ -215,9 +229,13 @@ Known weaknesses, listed and not fixed:
   far inputs. The eco_hold stage's repair_design did not change it (the net
   still has its 54 inputs in that stage's database); it judges slew with
   placement estimates, which do not show the routed wire: the extracted net
-  puts most of its input capacitance behind about 2 kohm of wire. Sign-off's
-  `electrical` check may therefore fail on R14; it has not run
-  (`runs/route.rst`, "Run R14").
+  puts most of its input capacitance behind about 2 kohm of wire. Commit
+  28d9677 adds a step to the eco_hold stage, ahead of its repair, that
+  buffers the inputs of signal nets above 300 ps at some corner with the
+  routed extraction. The step has run only on a placement database (with a
+  test threshold); whether it finds `net45197` on the eco stage's routed
+  database, and what it does to timing there, is open until R14's third
+  start reaches that stage (`runs/route.rst`, "Run R14").
 
 - The `abandon` bench test stops frame A at one point only (151 of 384 beats
   in both of its runs, since the stall is deterministic); the seeds vary the
@@ -321,7 +339,9 @@ its ECO stage (`flow/eco.tcl`) is a stage of the flow that built release
 1.0.1 as well, and `flow/eco_hold.tcl` is new with it.
 
 Release 1.0.2 is the RTL of 4fa1cc9 (design review, row D3) with the flow of
-release 1.0.1, unchanged: no file under `flow/`, `constraints/` or `signoff/`
-differs between 7767296 and 4fa1cc9. It is not signed off and not cut; run
-R14 builds it. Its layout uses every stage of that flow, the ECO stages among
+release 1.0.1 up to the eco stage: no file under `flow/`, `constraints/` or
+`signoff/` differs between 7767296 and 4fa1cc9, and 28d9677 then adds the
+eco_hold stage's signal slew step (`flow/eco_hold.tcl` and the ECO second
+pass part of `flow/config.mk`), which changes only the keys of eco_hold,
+final and views. It is not signed off and not cut; run R14 builds it. Its layout uses every stage of that flow, the ECO stages among
 them, so no ECO script or metal patch is left unused by it.
