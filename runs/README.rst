@@ -321,7 +321,7 @@ the last column give the diagnosis and the change that followed.
      - ``route.rst``, ``R13_signoff.txt``
    * - R14
      - 4fa1cc9
-     - ``make signoff SIGNOFF_ARGS=--record`` from a new checkout with an empty build folder, release 1.0.2; started three times: the first and second starts were ended by stops of the machine in the eco_hold stage and their builds were lost; the third (``make eco`` at 2809bd7, same flow) repeated their figures on a slower machine and was in detailed routing, iteration 3, at the last record (``route.rst``, "Run R14" and "R14's third start"); not signed off
+     - ``make signoff SIGNOFF_ARGS=--record`` from a new checkout with an empty build folder, release 1.0.2; started three times: the first and second starts were ended by stops of the machine in the eco_hold stage and their builds were lost; the third (``make eco`` at 2809bd7, same flow) repeated their figures on a slower machine and was in detailed routing, iteration 5 (8 violations after iteration 4), at the last record (``route.rst``, "Run R14" and "R14's third start"); not signed off
      - +0.9 (flow's extraction, SS, after the eco stage)
      - 0.0
      - -14.3 (flow's extraction, FF, after the eco stage)

@@ -43,8 +43,8 @@ repeated the first start's figures wherever they were compared and reached
 the eco_hold stage's route; it was ended the same way, and its build folder
 was lost too. The third start (18:35, `make eco` from a new checkout of
 2809bd7, same flow) repeats them again on a slower machine, and was in
-the router's fourth iteration at this commit, with snapshots written after
-the first three. No sign-off check has run on release
+the router's sixth iteration at this commit (8 violations left), with
+snapshots written after the first five. No sign-off check has run on release
 1.0.2's layout. Release 1.0.2's flow differs from release 1.0.1's in the
 eco_hold stage only: commit 28d9677 adds a signal slew step with the routed
 extraction ahead of that stage's repair, which has not yet run on a routed
