@@ -33,7 +33,8 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl flow/
 	constraints/func.sdc constraints/common.sdc
 PLACE_INPUTS := flow/post_global_place_skip_io.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/scan.tcl \
 	flow/test_control.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/clock_macros.tcl flow/scan.tcl flow/scan_restitch.tcl \
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/clock_macros.tcl flow/clock_slew.tcl \
+	flow/scan.tcl flow/scan_restitch.tcl \
 	constraints/func.sdc constraints/common.sdc
 GRT_INPUTS := flow/pre_global_route.tcl flow/test_control.tcl
 ROUTE_INPUTS := flow/pre_detail_route.tcl flow/route_resume.tcl flow/drt_steps.tcl

@@ -83,6 +83,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # loses inside a block.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+# Flip-flop clock pins above 40 ps with placement estimates get a buffer for
+# the loads of their leaf net within 10 um (flow/clock_slew.tcl), the ECO
+# stage's clock slew step moved ahead of routing. The ECO stage keeps its own
+# step (ECO_CLOCK_SLEW_*) for what routing changes.
+export CTS_CLOCK_SLEW_PS = 40
+export CTS_CLOCK_SLEW_RADIUS = 10
+export CTS_CLOCK_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_CLOCK_SLEW_ROUNDS = 2
 
 # reports
 # The stock metrics cost about half a minute a stage and are not read.

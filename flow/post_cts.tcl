@@ -7,6 +7,12 @@ clock_balance_regs
 
 clock_macros_attach
 
+# Clock-pin slew, ahead of the scan order by leaf clock net, so that the
+# registers behind each new buffer are stitched as one leaf
+# (flow/clock_slew.tcl).
+source $::env(FLOW_DIR)/clock_slew.tcl
+cts_clock_slew_step
+
 # Scan order by leaf clock net, ahead of the setup repair. Stitched again in
 # front of global routing, as in run R3, the new shift loads on critical
 # outputs took setup from -30.0 to -79.9 ps with placement parasitics
