@@ -684,4 +684,4 @@ ECO stages of runs R12 and R13 brought it to 145,847 (release 1.0.1).
 Commit 4fa1cc9 makes what a clear of ``NORMAL_ENABLE`` drops follow the
 beats taken at the port (design review, row D3), with two bench tests that
 fail before it. Its netlist has 126,403 standard cells by synthesis's report
-in run R14 (release 1.0.2).
+in runs R14 and R15 (release 1.0.2).

@@ -330,3 +330,14 @@ the last column give the diagnosis and the change that followed.
      - 144,012 after global routing
      - (not measured)
      - ``route.rst``
+   * - R15
+     - 82eb3c3
+     - ``make signoff SIGNOFF_ARGS=--record`` from a new checkout with an empty build folder, release 1.0.2, with the tree stage's clock slew step (379 buffers before routing; the eco stage then put in 34, R14 418); every stage to sign-off; SIGNOFF FAIL on ``slack`` alone (setup at SS -0.05 ps on one endpoint, ``u_neq.token[10]`` to ``u_neq.g_group[4].g_slot[0].high_value[25]``), 27 checks passed; clock slew 41.3 ps at TT, port registers 34.8 ps of 44.4 at SS; not signed off
+     - -0.05 (sign-off, SS; TT +152.5, FF +195.0)
+     - -0.00005
+     - +9.1 (sign-off, FF; SS +10.4, TT +15.6)
+     - 0 (global routing, 31.67% usage)
+     - router: 27,969, 3,191, 2,014, 52, 15, 15, 0 (1 h 37 min, 47.8 GB peak); eco stage's route after the DRT-1231 retry 4,758, 1,340, 23, 6, 6, 0 (65 min); eco_hold stage's route 1,780, 249, 1, 0 (59 min)
+     - 146,256
+     - 20,127 (cells, sign-off)
+     - ``route.rst``, ``R15_signoff.txt``

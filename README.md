@@ -7,16 +7,18 @@ Gauss-Newton iteration against the previous frame. It is hardened as one flat
 ASAP7 block, `subotica_icp`, with a 1.125 GHz core clock, three normal engines
 and nine SRAM macros.
 
-![Run R13, routed: the flow's final routing image](runs/R13_routing.png)
+![Run R15, routed: the flow's final routing image](runs/R15_routing.png)
 
-The picture is the routed block of run R13, release 1.0.1 (257.6 x 171.7 um), the flow's own
-final routing image reduced in size (`convert final_routing.webp.png -resize
-760x -colors 64`): the nine macros stand in one row along the north edge,
-the stream ports are on the south edge and the clock, reset, register and
-scan ports on the west edge. `runs/R2_final.png` shows R2's database with
-the flip-flops of each unit in their own colour. `runs/R14_eco_units.png` shows release 1.0.2's
-layout as far as R14 has built it, the eco stage's routed database, in the
-same way.
+The picture is the routed block of run R15, release 1.0.2 (257.6 x 171.7 um),
+the flow's own final routing image reduced in size (`convert
+final_routing.webp.png -resize 760x -colors 64`): the nine macros stand in
+one row along the north edge, the stream ports are on the south edge and the
+clock, reset, register and scan ports on the west edge. `runs/R13_routing.png`
+is release 1.0.1's in the same way. `runs/R2_final.png` shows R2's database
+with the flip-flops of each unit in their own colour, and
+`runs/R14_eco_units.png` the eco stage's routed database of run R14 (release
+1.0.2's RTL on the flow before the tree stage's clock slew step) in the same
+way.
 
 The specification is `doc/specification.rst`, the ports, registers and
 protocols are in `doc/interface.rst`, the notes for the top level's
@@ -33,27 +35,28 @@ release 1.0.1's RTL. It is release 1.0.2, which is not signed off.
 
 ## Targets and results
 
-**Release 1.0.2, the RTL of 4fa1cc9, is not signed off.** Its layout is run
-R14, one `make signoff SIGNOFF_ARGS=--record` from a new checkout of 4fa1cc9
-with an empty build folder (`runs/route.rst`, "Run R14"). R14 was started
-three times. The first start (07:33 on 2026-12-25) reached the eco_hold stage and
-was ended there by a stop of the machine, and its build folder was lost with
-it. The second start (12:45, a new checkout and an empty build folder again)
-repeated the first start's figures wherever they were compared and reached
-the eco_hold stage's route; it was ended the same way, and its build folder
-was lost too. The third start (18:35, `make eco` from a new checkout of
-2809bd7, same flow) repeats them again on a slower machine, and was in
-the router's sixth iteration at this commit (8 violations left), with
-snapshots written after the first five. No sign-off check has run on release
-1.0.2's layout. Release 1.0.2's flow differs from release 1.0.1's in the
-eco_hold stage only: commit 28d9677 adds a signal slew step with the routed
-extraction ahead of that stage's repair, which has not yet run on a routed
-database (see the weaknesses below). Until a
-`make signoff` of release 1.0.2 gives SIGNOFF PASS, the tables below are
-those of releases 1.0 and 1.0.1, whose RTL clears `NORMAL_ENABLE` as design
-review row D3 describes. R14's pin placement is in `doc/pin_table.rst`: 327
-of the 445 signal pins moved from release 1.0.1's positions, by 2.9 um at the
-median and at most 52.7 um (`doc/integration.rst`, "Release 1.0.2").
+**Release 1.0.2, the RTL of 4fa1cc9, is laid out by run R15:** one `make
+signoff SIGNOFF_ARGS=--record` at commit 82eb3c3 from a new checkout with an
+empty build folder (`runs/route.rst`, "Run R15"; `runs/R15_signoff.txt`).
+It gave **SIGNOFF FAIL on one item**: setup at SS in the functional mode
+misses by 0.05 ps (-5e-05 ns) on one of 34,336 endpoints,
+`u_neq.token[10]` to `u_neq.g_group[4].g_slot[0].high_value[25]`; every
+other check passed (27 passed), among them hold at +10.4, +15.6 and +9.1 ps
+at SS, TT and FF, the port registers' clock spread (34.8 ps of 44.4 at SS),
+clock slew (41.3 ps of 60 at TT), the electrical limits, routing, DRC, LVS,
+equivalence, static drop and power.
+**Release 1.0.2 is therefore not signed off.** The section "Release 1.0.2: run R15" below gives its figures
+against release 1.0.1's. R15's flow is release 1.0.1's with two additions:
+the tree stage buffers flip-flop clock pins whose slew is above 40 ps
+(82eb3c3, `flow/clock_slew.tcl`), the step that the eco stage ran after
+routing, and the eco_hold stage buffers signal inputs above 300 ps with the
+routed extraction (28d9677). Run R14, the same RTL on the flow without the
+first addition, was started three times and never ended: each start was
+ended by a stop of its machine and lost its build folder
+(`runs/route.rst`, "Run R14" and "R14's third start"). R15's pin placement
+is R14's and is in `doc/pin_table.rst`: 327 of the 445 signal pins moved
+from release 1.0.1's positions, by 2.9 um at the median and at most
+52.7 um (`doc/integration.rst`, "Release 1.0.2").
 
 Release 1.0 is signed off, and the table below is its run R10. Release
 1.0.1, the repaired RTL of 09899c9, is signed off by run R13: SIGNOFF PASS
@@ -95,6 +98,36 @@ the port registers' clock spread (`runs/R8_signoff.txt`).
 | hand-off views | built and read back | built from R10's final database and read back by `scripts/check_views.py`: pass (445 ports, both Liberty corners with 610 arcs each, SPEF, SDC, GDS) | R10 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; `signoff run --release` on the same build: SIGNOFF PASS, 29 passed (R8: SIGNOFF FAIL on `clocks`) | R10 |
 | clean `make signoff` | 5 hours at most on the 15-core machine | met: 4 h 26 min from a new checkout (3 h 36 min to the views, 42 min of `signoff run`, 8 min of project checks); the same make took about 8 h 45 min on the slower machine of R8 and R9 | R10 |
+
+### Release 1.0.2: run R15
+
+R15 ran every stage from synthesis to the project's checks in one build
+folder, at 82eb3c3: a `make cts` at 3328917 was started first and stopped
+during placement, its synthesis and floorplan stamps standing since their
+content keys are the same at 82eb3c3, and `make signoff
+SIGNOFF_ARGS=--record` went on from placement (`runs/route.rst`, "Run R15").
+
+| target | required | R15 (release 1.0.2) | R13 (release 1.0.1) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on `slack` alone, 27 checks passed | SIGNOFF PASS, 28 checks passed |
+| clk_core setup | met at SS, TT, FF | **-0.05 ps at SS (one endpoint)**, +152.5 at TT, +195.0 at FF | +5.5, +140.6, +187.5 ps |
+| hold | met at SS, TT, FF | +10.4, +15.6, +9.1 ps | +22.9, +15.6, +10.0 ps |
+| port registers | within 44.4 ps of the mean | 34.8 ps at SS, 31.1 at TT, 28.7 at FF (468 registers, none over) | 35.0, 29.3, 26.2 ps |
+| clock slew | 60 ps at TT | 41.3 ps | 52.2 ps |
+| electrical | kit limits | 0 pins over; worst slew 296.8 ps at SS (320 allowed) | pass |
+| static IR drop | 3% per rail | 1.91% on VDD, 1.92% on VSS | 1.98% on the worse rail |
+| power | at the workload | 85.8 mW | 85.8 mW |
+| throughput | 4.0 and 160 cycles | 4.000 and 157.4 cycles | the same |
+| routing, DRC, LVS, equivalence, crossings, gate-level runs, bench, coverage, mutants | pass | pass | pass |
+| size | 152,660 cells placed and routed | 126,394 synthesized (sign-off; the flow's synthesis report 126,403), 146,256 placed and routed (`scripts/check_floorplan.py`); cell area 20,127 um2 | 127,781 synthesized, 145,847 placed and routed |
+| routing | no violation | 872,873 um of wire (sign-off), 0 router violations | 866,862 um |
+| micro-rotation loop | single-cycle | +46.3, +39.7, +34.0 ps at SS (`scripts/report_timing.tcl` with sign-off's extraction) | +31.0, +31.4, +38.1 ps |
+| starting utilization | 53 +/- 1% | missed: 51.57% (listed in `signoff/pending`) | missed: 51.79% |
+| SLVT share | 28% at most | 2.8% | 4.9% |
+| clean `make signoff` | 5 hours | missed: 6 h 52 min to the end of `signoff run` | missed (three runs in one build) |
+
+All figures of R15 are sign-off's, from its `report.json` and output
+(`runs/R15_signoff.txt`; `runs/signoff.csv`, renewed by this run).
 
 ### Release 1.0.1: runs R11 to R13
 
@@ -153,7 +186,7 @@ the project's sign-off and is not part of this repository.
 | `make ci` | the test command: model tests, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, and beside it the flow through placement with `scripts/check_flow.py`, `scripts/check_floorplan.py` and `signoff run --early` on the placed database |
 | `make test` | model tests and the bench |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
-| `make place`, `cts`, `route`, `eco`, `eco_hold`, `final` | the flow to each stage; a stage reruns when the content of its inputs changes; `eco` repairs the routed block with extracted parasitics at SS and FF (clock slew, port-register clock arrival, setup, hold) and routes the changes; `eco_hold` repeats the repair on that routed result (late port registers, setup, hold) |
+| `make place`, `cts`, `route`, `eco`, `eco_hold`, `final` | the flow to each stage; a stage reruns when the content of its inputs changes; `cts` builds the tree, buffers flip-flop clock pins above 40 ps and repairs setup and hold with placement estimates; `eco` repairs the routed block with extracted parasitics at SS and FF (clock slew, port-register clock arrival, setup, hold) and routes the changes; `eco_hold` repeats the repair on that routed result (signal slew with the extraction, late port registers, setup, hold) |
 | `make timing` | slack by unit, the micro-rotation loop slack of each engine, and with `PROPAGATED=1` the insertion delay and its spread |
 | `make reset_sim` | the four-state reset simulation (Icarus, about 20 s) |
 | `make scan_shift` | a shift through all 16 scan chains, simulated on the netlist of `SCAN_DB` (Icarus, about 8 minutes) |
@@ -180,12 +213,17 @@ final database: loop slack of every engine, floorplan, pins, reserved M7
 tracks, SLVT share, cell count, the four-state reset simulation, the scan
 shift through all 16 chains, the views' read-back and the clock report.
 
-Release 1.0.2 (RTL of 4fa1cc9) is not signed off: its run R14 has not
-ended (see "Targets and results"), and no sign-off check has run on its
-layout. The bench, model and documents describe
-release 1.0.2's RTL; the bench with coverage and mutants, the model tests and
-the four-state reset simulation pass on it
-(`signoff run --only design,bench,coverage,mutants`, 4 passed).
+Release 1.0.2 (RTL of 4fa1cc9) is not signed off: its clean run R15 gave
+SIGNOFF FAIL on setup at SS, one endpoint 0.05 ps short (see "Targets and
+results"). The flow's extraction read the same slack as -0.0 ps after the
+eco_hold stage, whose setup repair works to a margin of 0 ps
+(`SETUP_SLACK_MARGIN`) with placement estimates for the nets it changes and
+had read +0.70 ps there. A scripted ECO step on the routed database (a
+threshold swap on that path, which moves no pin) or a setup margin of a few
+picoseconds in the ECO stages would be the next change; neither was made,
+since a second run of the ECO stages and sign-off did not fit in the time left after R15. The bench,
+model and documents describe release 1.0.2's RTL; the bench with coverage
+and mutants passed in R15's sign-off.
 
 Release 1.0.1 (repaired RTL, runs R11 to R13) is signed off. Open, each
 written down:
@@ -206,37 +244,29 @@ written down:
 
 - The 5-hour bar for a clean `make signoff` is met on the machine of R10
   (4 h 26 min) and was missed on the slower machine of R8 and R9 (about
-  8 h 45 min) with the same flow; the margin depends on the machine. R14's first
-  start had run 4 h 52 min and was still in the eco_hold stage's route when
-  the machine stopped, so release 1.0.2's clean run misses the bar: its two
-  ECO stages each route again over the whole die (about 85 and 75 minutes
-  there). The second start, on a replacement machine of the same kind, took
-  2 h 57 min to the end of detailed routing against the first start's
-  2 h 22 min. The third start's machine took 2 h 17 min to the end of
-  global routing (second start: about 1 h 13 min) and 1 h 03 min for the
-  router's first iteration (24 min 36 s), like the machine of R8 and R9;
-  there a clean run of release 1.0.2 would need ten hours or more (an
-  estimate from those ratios). A probe of its global-routing database finds
-  1,104 of the clock pins above 40 ps that the eco stage buffers after
-  routing (1,153 there), so that step could run before detailed routing and
-  shorten the eco stage's route; the flow has not been changed for it
-  (`runs/route.rst`, "R14's third start").
+  8 h 45 min) with the same flow; the margin depends on the machine.
+  Release 1.0.2's clean run R15 took 6 h 52 min from the start of synthesis to the end of its `signoff run` (01:19 to 08:11), so it misses
+  the bar on this machine, whose stages took about as long as those of R14's
+  second start. Its two ECO stages each route
+  again over the whole die: the router's first iteration walks every window
+  even for a few hundred nets (24 minutes in the eco stage, 28 in
+  the eco_hold stage). R14, whose eco stage buffered 418 clock pins after
+  routing, never ended: its first start had run 4 h 52 min and was still in
+  the eco_hold stage's route when its machine stopped, and its third start's
+  machine took 2 h 17 min to the end of global routing, where R15's took
+  1 h 27 min.
 
 Known weaknesses, listed and not fixed:
 
-- R14's eco stage leaves one net over the kit's 320 ps slew limit at FF with
-  the flow's routed extraction: `net45197`, which that stage's repair made (a
-  BUFx24 driving 54 inputs within 23 x 29 um), reads up to 324.5 ps at its
-  far inputs. The eco_hold stage's repair_design did not change it (the net
-  still has its 54 inputs in that stage's database); it judges slew with
-  placement estimates, which do not show the routed wire: the extracted net
-  puts most of its input capacitance behind about 2 kohm of wire. Commit
-  28d9677 adds a step to the eco_hold stage, ahead of its repair, that
-  buffers the inputs of signal nets above 300 ps at some corner with the
-  routed extraction. The step has run only on a placement database (with a
-  test threshold); whether it finds `net45197` on the eco stage's routed
-  database, and what it does to timing there, is open until R14's third
-  start reaches that stage (`runs/route.rst`, "Run R14").
+- The eco_hold stage's signal slew step (28d9677) buffers the inputs of
+  signal nets above 300 ps at some corner with the routed extraction, ahead
+  of that stage's repair, which judges slew with placement estimates. It was
+  written for `net45197` of R14's eco stage (a BUFx24 driving 54 inputs
+  within 23 x 29 um, up to 324.5 ps at FF with the extraction, which the
+  repair left). R15 has no such net after its eco stage (no input over the
+  320 ps limit there); the step found 31 inputs from 300 to 313.7 ps and put
+  in 11 buffers (`runs/route.rst`, "Run R15"). It has run on that one
+  routed database.
 
 - The `abandon` bench test stops frame A at one point only (151 of 384 beats
   in both of its runs, since the stall is deterministic); the seeds vary the
@@ -263,16 +293,18 @@ Known weaknesses, listed and not fixed:
   paths of `u_collect` where sign-off read +1.9 ps. They now read the SPEF
   first, as sign-off does, and gave sign-off's figures on R11's block
   (setup +1.9 ps, hold +25.2 ps at SS).
-- The tree stage still builds leaf nets of `u_neq`'s high-half clock gates
-  that cross a macro: the registers of one accumulator lie on both sides of
-  it and the leaf buffers in the channel east of it. The ECO stage's clock
-  slew step buffers the far pins afterwards; the tree stage is unchanged.
-- The clock slew step judges slew at the slow corner with placement
-  estimates for the nets it changes. Once routed, its buffers' input wires
-  were slower than estimated, which cost R12 its hold at FF (-5.9 ps); the
-  eco_hold stage repairs that after the route, at the cost of a second
-  incremental route (about an hour, most of it the router's first iteration
-  over the whole die).
+- The tree builder still builds leaf nets of `u_neq`'s clock gates that
+  cross a macro: the registers of one accumulator lie on both sides of it
+  and the leaf buffers in the channel east of it. Since 82eb3c3 the tree
+  stage buffers the far pins after the tree is built (`flow/clock_slew.tcl`,
+  379 buffers in R15), with placement estimates; once routed, 80 pins read
+  above 40 ps again (128.7 ps at worst, `u_neq`'s low half), and the eco
+  stage's own step buffered them (34 buffers).
+- Both clock slew steps judge slew with placement estimates for the nets
+  they change. Once routed, the eco stage's buffers' input wires were slower
+  than estimated, which cost R12 its hold at FF (-5.9 ps); the eco_hold
+  stage repairs what routing changes, at the cost of a second incremental
+  route whose first iteration walks the whole die.
 - The eco_hold stage's late-register step moves a clock pin one buffer up
   its tree by the flow's own measure of the mean clock arrival, and has run
   on one block only (R13, two registers).
@@ -308,9 +340,11 @@ Known weaknesses, listed and not fixed:
   of `flow/eco_route.tcl` ran for the first time in R14's eco stage, in both
   starts: the first route call stopped on `g_engine[0].u_engine.a00[23]`'s SE
   pin, a net that the repair had not touched, and in the first start the
-  second call routed clean (`runs/route.rst`, "Run R14"). The stop costs the
-  stage the first call's time, 13 minutes in R14's second start. No detailed route on this
-  block has yet been resumed from a snapshot.
+  second call routed clean (`runs/route.rst`, "Run R14"). R15's eco stage
+  stopped the same way on `u_regs.g_rotation[7].value[1]`'s SE pin, and
+  its second call routed clean. The stop costs the stage the first call's
+  time, 13 minutes in R14's second start and 12 in R15. No detailed route on
+  this block has yet been resumed from a snapshot.
 - The stock iteration table in `flow/drt_steps.tcl` is taken from the
   router's source of a recent version, not read from the installed binary.
 - The port-register step of the ECO stage selects registers by the
@@ -340,9 +374,10 @@ its ECO stage (`flow/eco.tcl`) is a stage of the flow that built release
 1.0.1 as well, and `flow/eco_hold.tcl` is new with it.
 
 Release 1.0.2 is the RTL of 4fa1cc9 (design review, row D3) with the flow of
-release 1.0.1 up to the eco stage: no file under `flow/`, `constraints/` or
-`signoff/` differs between 7767296 and 4fa1cc9, and 28d9677 then adds the
-eco_hold stage's signal slew step (`flow/eco_hold.tcl` and the ECO second
-pass part of `flow/config.mk`), which changes only the keys of eco_hold,
-final and views. It is not signed off and not cut; run R14 builds it. Its layout uses every stage of that flow, the ECO stages among
-them, so no ECO script or metal patch is left unused by it.
+82eb3c3: release 1.0.1's flow (no file under `flow/`, `constraints/` or
+`signoff/` differs between 7767296 and 4fa1cc9), the eco_hold stage's signal
+slew step of 28d9677, and the tree stage's clock slew step of 82eb3c3. It is
+built by run R15, one `make signoff SIGNOFF_ARGS=--record` from a new
+checkout with an empty build folder. It gave SIGNOFF FAIL on setup at SS (one endpoint 0.05 ps short), so release 1.0.2 is not signed off and not cut. Its layout uses every stage of
+that flow, the ECO stages among them, so no ECO script or metal patch is
+left unused by it.
