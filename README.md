@@ -106,6 +106,9 @@ folder, at 82eb3c3: a `make cts` at 3328917 was started first and stopped
 during placement, its synthesis and floorplan stamps standing since their
 content keys are the same at 82eb3c3, and `make signoff
 SIGNOFF_ARGS=--record` went on from placement (`runs/route.rst`, "Run R15").
+The project's checks of the same make all passed: loop slack, floorplan
+(with the starting utilization as a listed miss), reset simulation, scan
+shift through all 16 chains, the views' read-back and the clock report.
 
 | target | required | R15 (release 1.0.2) | R13 (release 1.0.1) |
 |---|---|---|---|
